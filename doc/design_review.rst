@@ -1,0 +1,144 @@
+Sheave-REN design review
+========================
+
+The plan was reviewed against the requirements before design work began, by
+readings that worked concrete cases through it by hand. A second reading of
+the plan added cases S1 to S5. Each row gives the failing case, its severity,
+the fix that the specification now carries, and the bench run (``test=NAME``)
+or layout run that covers it. The state of each run is in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Fold chains resolved from the root let a later link refer to a
+       register that an earlier link's commit releases. The stack pointer at
+       ``(P, -2044)``: lane 0 adds -8 and syncs to ``Q``, lane 3 adds +8 and
+       maps back to ``(P, -2044)``, and lane 0's commit releases ``P``.
+     - serious
+     - Once a link overflows, every later link of its chain syncs and reads
+       its own fold op's source mapping.
+     - ``test=fold``: stack pointer crossing -2048 inside a group with
+       commits held back lane by lane, and the chain ``r2 = r1 + 2000``,
+       ``r1 = load``, ``r3 = r2 - 2000``.
+   * - R2
+     - 32 snapshot slots for 64 groups in flight leave a branch without a
+       snapshot after a long miss.
+     - serious
+     - At most 32 groups in flight, each with its own snapshot slot.
+     - ``test=redirect``: redirects at every lane with 32 groups in flight,
+       and in the cycle the branch's group commits.
+   * - R3
+     - A group with syncs left in two beats, which pushed a later group past
+       six cycles and halved throughput.
+     - serious
+     - The sync is a slot kind that dispatch expands. Every group leaves in
+       one beat.
+     - ``FIGURE latency_cycles`` in every run, ``test=fold`` with a sync in
+       every group, ``FIGURE groups_per_cycle`` in ``test=workload``.
+   * - R4
+     - A register returned by a redirect kept its allocation valid bit, so a
+       second redirect or a flush returned it again.
+     - serious
+     - The valid bit clears on every return.
+     - ``test=redirect``: two redirects in a row, the second to an older lane
+       of the same group, then a flush, with the live-register check.
+   * - R5
+     - BIST could start with a just-accepted group still in IN or DEP, which
+       then wrote its snapshot during the test.
+     - serious
+     - A start drops ``dec_ready`` and waits until the pipeline is empty and
+       no group is in flight.
+     - ``test=regport``: BIST started one cycle after a group is accepted,
+       then traffic and a redirect.
+   * - R6
+     - Sign-off would add the macro power figure to the fakeram Liberty's
+       placeholder power, about 107 mW against 32 mW.
+     - serious
+     - Sign-off reads a copy of the macros' Liberty without power groups.
+     - Full sign-off run: macro power near 32 mW and the drop against 2.4%.
+   * - R7
+     - 60 ps of flop overhead was assumed where an LVT scan flop at SS takes
+       about 105 ps, so the fold loop missed by about 65 ps in LVT.
+     - serious
+     - Map flops and the loop's offset path SLVT from synthesis on.
+     - Placed timing at SS of the trial netlist, and the SLVT share script.
+   * - R8
+     - Equal thirds of the width left no room for the map between the
+       snapshot columns.
+     - serious
+     - Regions sized from their areas, history macros north of the map.
+     - Placed layout picture and the floorplan check in CI.
+   * - R9
+     - The drain check compared the free count with its reset value, which
+       folds change.
+     - serious
+     - At drain, the free registers are those that no retirement-map entry
+       refers to.
+     - The drain check in every run, seen to fail on a planted leak.
+   * - R10
+     - The group limit held only ``dec_ready``, so accepted groups could be
+       renamed with live tags.
+     - minor
+     - REN advances only below the limit, from registered state.
+     - ``test=stall``: commit held until 32 groups are in flight.
+   * - R11
+     - The clock-slew target was stated at the typical corner only.
+     - minor
+     - The tree meets the SDC's limit at the slow corner, and an own script
+       reads every corner and mode.
+     - Clock-slew script on the final layout.
+   * - R12
+     - The flop count was taken as 9,000 where the state comes to about
+       10,000.
+     - minor
+     - The die is set from the first synthesis and again at freeze.
+     - First-synthesis count in the runs table, utilization script at
+       freeze.
+   * - S1
+     - How a sync commits was undefined. If only the fold commits, it can
+       release the sync's source register before the sync reads it. If both
+       commit apart, a flush between them loses the sync's register.
+     - serious
+     - A sync and its fold commit as one record in one lane, with write and
+       allocate set, after the sync has written its register.
+     - ``test=fold`` with sync records held back, and a flush while a sync
+       record waits (``test=flush``).
+   * - S2
+     - After a redirect the group-end flag stayed on the group's last lane,
+       so the in-flight count leaked until renaming hung.
+     - serious
+     - The group-end flag is on the last surviving record, the branch's
+       after a redirect, also when it commits in the redirect's cycle.
+     - ``test=redirect``: 40 redirects without a flush, then the in-flight
+       count and a full-limit run.
+   * - S3
+     - A wrong-path group could reach dispatch in the cycle after the
+       redirect, with no rule for who discards it or for its credit.
+     - serious
+     - ``rdr_valid`` clears the output flops at its edge. A group shown in
+       the redirect's cycle is discarded by dispatch, which returns its
+       credit.
+     - ``test=redirect``: the scoreboard fails on any cancelled group shown
+       after the redirect's cycle, and on a lost credit.
+   * - S4
+     - A reset of one domain cleared held address and data while the other
+       domain still sampled them, so a write could land partly cleared.
+     - serious
+     - Held address, write data and read data sit in flops without reset,
+       changed only while their request or acknowledge is low.
+     - ``test=reset_reg`` and ``test=reset_core``: a reset in each cycle of
+       a GROUP_LIMIT write, which must land whole or not at all.
+   * - S5
+     - Segmented free-list picking let one lane starve with hundreds of
+       registers free.
+     - serious
+     - The picker refills every lane from the whole free vector.
+     - ``test=stall``: lane-0-only groups writing all 32 registers with
+       commit stopped.

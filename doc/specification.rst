@@ -1,0 +1,324 @@
+Sheave-REN specification
+========================
+
+Sheave-REN is the integer register-rename unit of a server core. Each cycle
+it renames a group of up to eight micro-ops from decode and passes it to
+dispatch, at 1.11 GHz in ASAP7. Every architectural register maps to a
+physical register and a 12-bit signed offset, so add-immediates, moves and
+the stack-pointer updates of push and pop complete at rename and take no
+register. The block ``sheave_ren`` is hardened as one flat level with 16
+``fakeram_32x46`` snapshot macros and one ``fakeram7_64x28`` history macro
+per lane.
+
+What you see at the ports and registers is specified in the Sheave-REN
+interface document. This document describes how the block is built: its
+pipeline, units, memories, clocks, floorplan and budgets.
+
+Parameters and sizes
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Lanes (``LANES``)
+     - 8, allowed 5 to 8 after trial synthesis
+   * - Architectural registers
+     - 32
+   * - Physical registers
+     - 384
+   * - Map entry
+     - 21 bits (9-bit register, 12-bit offset), 672 bits for the map
+   * - Groups in flight
+     - 32, one snapshot slot each
+   * - Group tag
+     - 6 bits
+   * - Dispatch credits
+     - 8
+
+The requirements quote 704 bits for the map, which would be 22 bits an
+entry. No function uses a 22nd bit, so an entry is 21 bits and each 46-bit
+snapshot word holds two entries with four bits unused.
+
+Pipeline
+--------
+
+A group passes four register stages. A group accepted in cycle ``t`` is on
+the dispatch link in cycle ``t + 4``, two cycles inside the six that the
+requirements allow, which leaves room for a stage in the crossbar or at the
+ports if physical design needs one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Unit
+     - Work
+   * - IN
+     - ``ren_input``
+     - Two-entry skid buffer on the decode link, so ``dec_ready`` comes from
+       a flop.
+   * - DEP
+     - ``ren_depend``
+     - Dependency matrix of every source and destination against the earlier
+       lanes' destinations, fold chain roots, summed immediates along each
+       chain, allocation needs, and the decode of which map entries the
+       group writes.
+   * - REN
+     - ``ren_map``, ``ren_fold``
+     - 24-port map read, fold add, overflow check, sync decision, register
+       allocation from the pick queues, map write. The snapshot of the map
+       before the group is written in the same cycle.
+   * - OUT
+     - ``ren_output``
+     - Source bypass from earlier lanes, slot kinds, credit check, output
+       flops. The group's history row is written in this cycle.
+
+Whether REN advances is decided from registered state only: space in OUT, a
+credit, a register picked ahead for every lane, the in-flight count below
+its limit, and no recovery or BIST. No combinational ready chain runs through
+the pipeline. A sync never stalls it, because a sync slot takes the lane's
+own picked register and the whole group leaves in one beat.
+
+The fold loop
+~~~~~~~~~~~~~
+
+The loop runs from a map flop through its read port, one add of the chain
+root's offset and the chain sum precomputed in DEP, the overflow check and the
+select, and back into the map. It must close in one cycle, so that
+back-to-back groups see each other's offsets. The map flops therefore have
+no enable mux and no reset gate in front of them. Each of the 32 entries has
+its own clock gate, enabled by the registered decode of which entries the
+group writes. Reset, checkpoint restore and the recovery walk enter through
+the same write select.
+
+A fold chain inside a group (a fold whose source is an earlier fold of the
+same group) is resolved from its root in parallel. Once a link of a chain
+overflows, every later link of that chain is a sync too. The sync then reads
+its own fold op's source mapping, which is the previous link's final
+mapping, so every mapping follows program order. Resolving a later link from
+the root after an earlier link had synced would let it refer to a register
+that the earlier link's commit releases.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Content
+   * - ``ren_input``
+     - Skid buffer and lane valids.
+   * - ``ren_depend``
+     - Dependency matrix, chain roots and chain sums, write decode.
+   * - ``ren_map``
+     - 32 x 21 map flops, 24 read ports, write select, per-entry clock gates.
+   * - ``ren_fold``
+     - Fold adders, overflow check, sync decision and each lane's new
+       mapping.
+   * - ``ren_freelist``
+     - 384-bit free vector, picking from the whole vector into per-lane pick
+       queues, allocation tags and valid bits, release and recovery returns.
+   * - ``ren_retire``
+     - Retirement map (32 x 21), eight commits a cycle, release of replaced
+       registers by reference.
+   * - ``ren_checkpoint``
+     - Group tags, in-flight count, snapshot and history macros, recovery.
+   * - ``ren_output``
+     - Source bypass, slot kinds, credit counter, output flops.
+   * - ``ren_regport``
+     - Register-port domain, request/acknowledge bridge, policy and status
+       registers, counters, debug reads.
+   * - ``ren_mbist``
+     - March C- controller for all macros in parallel, per-macro fail flags.
+   * - Wrappers
+     - ``ren_snapshot_ram``, ``ren_history_ram``, ``ren_clock_gate`` (ICG),
+       ``ren_sync`` (two-flop synchroniser), ``ren_reset_sync``.
+
+Free list
+~~~~~~~~~
+
+The free list picks from the whole 384-bit vector, so any free register can
+refill any lane's pick queue. A fixed map of vector segments to lanes would
+let one lane starve while hundreds of registers are free elsewhere. With 32
+groups of eight in flight, 256 registers are allocated, the retirement map
+holds at most 32 and the pick queues a few more, which leaves at least 88 of
+the 384 free, so allocation never waits.
+
+Each physical register keeps the tag of the group that allocated it and an
+allocation valid bit. The bit clears when the allocating op commits and on
+every return to the free vector, so a second redirect or a flush never
+returns a register twice.
+
+Freeing by reference
+~~~~~~~~~~~~~~~~~~~~
+
+After folds, several map entries can share one physical register. A register
+returns to the free list when a commit replaces it and no entry of the
+retirement map, after that cycle's commits, still refers to it. Any later
+reference derives from the retirement map at that point, because commit is in
+order and every mapping, syncs included, derives from the previous one in
+program order. A register replaced twice in one cycle is released once.
+
+Checkpoints and recovery
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each renamed group writes the map as it stood before the group into snapshot
+slot ``tag mod 32``. Macro ``m`` holds entries ``2m`` and ``2m + 1`` at the
+slot's address, so one cycle writes a whole snapshot. The group also writes
+its lanes' new mappings (write flag, allocate flag, architectural register,
+physical register, offset: 28 bits) into history row ``tag`` of each lane's
+macro. The 32 rows not in flight hold the most recently committed groups,
+which the debug read returns while the unit is idle.
+
+A redirect reads the branch group's snapshot and history row, restores the
+snapshot and applies the row's lanes up to and including the branch lane
+through the map's write select. Registers allocated by younger groups, and by
+the branch group's lanes after the branch, return to the free vector. A flush
+restores the map from the retirement map and returns every uncommitted
+allocation. Commits of the redirect's cycle are applied first.
+
+Register port and BIST
+~~~~~~~~~~~~~~~~~~~~~~
+
+The register port runs on ``reg_clk``. Requests and acknowledges cross
+through ``ren_sync`` pairs. The held address, write data and read data sit in
+flops without reset, which change only while their request or acknowledge is
+low. Only the handshake and state flops are reset, so a reset of one domain
+alone never changes data that the other domain is sampling.
+
+A BIST start drops ``dec_ready``, waits until the pipeline is empty and no
+group is in flight, and then runs March C- on every macro in parallel at the
+core clock. A BIST that started while a just-accepted group was still in IN
+or DEP would let that group write its snapshot during the test.
+
+Clocks and resets
+-----------------
+
+``clk`` feeds one tree of about 10,000 flops, about 130 clock gates and the
+24 macro clock pins. The macros hang on the register tree, not on a tree of
+their own. ``reg_clk`` has a small tree of its own. There are no generated or
+divided clocks. The tree targets about 250 ps of insertion and under 30 ps of
+skew at the port registers. The clock-pin slew limit of the SDC holds at every
+corner, so the tree is built to meet it at the slow corner.
+
+Each reset is asserted asynchronously and released through a two-flop reset
+synchroniser in its own domain. Functional flops reset synchronously from the
+synchroniser's output, because the kit's scan flops have no asynchronous
+reset. With ``scan_mode`` high the synchronisers pass the reset ports through.
+
+Timing budget
+-------------
+
+At SS, 0.63 V and 100 C the period is 901 ps. Setup uncertainty takes 27 ps,
+the 5% derate about 45 ps, and an LVT scan flop about 105 ps of clock to
+output and setup, which leaves about 725 ps for logic and wire. The fold loop
+tallies about 790 ps in LVT (map fan-out, 32:1 read, wire to the lane, 15-bit
+add and overflow, select, fan-out and write select). The map flops and the
+loop's offset path are therefore SLVT from synthesis on, about 13% of the
+cells. The rest is LVT and RVT, and further SLVT comes only from a swap driven
+by slack. The SLVT share must stay under 25% of cells.
+
+Port budgets count from the mean clock arrival at the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget
+   * - ``dec_*`` in
+     - 405 ps
+   * - ``dec_ready`` out, ``dsp_*`` out, ``dsp_credit`` in
+     - 450 ps
+   * - ``cmt_*``, ``rdr_*`` in
+     - 495 ps
+   * - Register port
+     - 40% of the ``reg_clk`` period
+   * - ``scan_*`` in ``shift``
+     - 40% of the shift period
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Case analysis
+   * - ``func``
+     - ``clk`` 900.9 ps, ``reg_clk`` 5 ns
+     - ``scan_en`` = 0, ``scan_mode`` = 0
+   * - ``shift``
+     - both 10 ns from their ports
+     - ``scan_en`` = 1, ``scan_mode`` = 1
+
+Memory BIST runs in ``func``.
+
+Floorplan
+---------
+
+The die follows from 56% utilization (standard cells and macros over the
+core) at an aspect of two wide by three tall. The plan's estimate is about
+10,000 scan flops of 0.36 um2 and 68,000 other cells of about 0.085 um2, which
+is 9,400 um2 of cells, plus 1,790 um2 of macros. That gives a core of about
+20,000 um2, near 116 um by 174 um. The die is set again from the count of the
+first synthesis and at RTL freeze.
+
+Data flows from west to east. The regions are sized from their areas: about
+25 um for IN and DEP, 60 um for the rename core and 30 um for OUT.
+
+- The west region holds IN and DEP, with lane payloads in horizontal bands,
+  lane 0 at the top, in the order of the ``dec_`` pins.
+- The middle region holds the map table, crossbar, fold and allocation. The
+  16 snapshot macros stand in two columns of eight on either side of it, with
+  their pins (all on the macro's left edge, on M4) facing the map, so the
+  west column is mirrored.
+- The history macros form two columns north of the map beside the recovery
+  logic, pins facing the map.
+- The east region holds OUT, with the ``dsp_`` pins on M4 and M6 in the same
+  lane order.
+- The retirement map, commit pipeline and free list lie in a band along the
+  north edge under the ``cmt_`` and ``rdr_`` pins, and the register port and
+  BIST controller along the south edge, with ``reg_`` and ``scan_`` pins and
+  ``clk`` and ``rst_n`` near the middle.
+
+Macro halos are 2 um, and rows beside a macro are kept full height for taps.
+
+Power
+-----
+
+Signals route on M1 to M7. The grid has M1 and M2 followpins, M5 and M6
+straps over rows and macros (the macros' supply pins are on M4), M7 straps,
+and wide M8 and M9 straps that carry only power from the bumps. VDD and VSS
+bumps each lie on a 50 um array, offset from each other by 25 um.
+
+The requirement is 3% static drop at 1.25 times full-load power. Static drop
+scales with current, so that is 2.4% at the full-load workload that sign-off
+measures. Full load is about 70 mW to 90 mW, 32 mW of it in macros, in about
+0.02 mm2, so the upper grid is much denser than the kit's stock grid, and the
+snapshot columns are the hot spot.
+
+Macro power is the requirements' figure: 1.5 mW per ``fakeram_32x46`` and
+1.0 mW per ``fakeram7_64x28`` when enabled every cycle. The kit's fakeram
+Liberty carries placeholder clock energy and leakage, about 3.1 mW a macro at
+this clock, so sign-off reads a run-time copy of that Liberty with its power
+groups removed and its timing unchanged. Figures that rest on these
+typical-only SRAM models are estimates.
+
+Idle power (clock running, no traffic) must stay under 15% of full-load
+standard-cell power, and four ops a cycle under 60%. Every pipeline register
+is therefore gated per lane by its valid bit, each map and retirement entry by
+its write, the free list and tags by change, and BIST and register-port logic
+by activity.
+
+Test
+----
+
+Full scan uses the kit's scan flops in 16 chains, the ``reg_clk`` domain on a
+chain of its own. ``scan_mode`` holds the reset synchronisers and the
+register-port bridge in a defined state, and every clock gate takes
+``scan_en`` on its test enable. No chain ends on a synchroniser's first
+stage. Memory BIST runs at speed in ``func``.
