@@ -1,0 +1,160 @@
+// Register port bridge
+
+module ren_register_bridge (
+  // register port
+  input  logic        reg_clk,
+  input  logic        register_reset_n,
+  input  logic        reg_req,
+  output logic        reg_ack,
+  input  logic        reg_write,
+  input  logic [9:0]  reg_addr,
+  input  logic [31:0] reg_wdata,
+  output logic [31:0] reg_rdata,
+  output logic        reg_err,
+
+  // core side
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        core_reset_n,
+  input  logic        scan_mode,
+  output logic        command_valid,
+  output logic        command_write,
+  output logic [9:0]  command_address,
+  output logic [31:0] command_wdata,
+  input  logic        response_valid,
+  input  logic [31:0] response_data,
+  input  logic        response_error
+);
+
+  logic        register_active;
+  logic        core_active;
+  logic        core_running;
+  logic        request;
+  logic        acknowledge;
+  logic        request_seen;
+  logic        acknowledge_seen;
+  logic        start;
+  logic        finish;
+  logic        ack_drop;
+  logic        held_write;
+  logic [9:0]  held_address;
+  logic [31:0] held_wdata;
+  logic        busy;
+  logic        accept;
+  logic        respond;
+  logic [31:0] held_rdata;
+  logic        held_error;
+
+  // Hold both sides idle in reset and in test
+  assign register_active = register_reset_n & !scan_mode;
+  assign core_active = core_reset_n & !scan_mode;
+
+  // Track the core reset in the register domain, asserted at once. An
+  // acknowledge still crossing when rst_n falls is then not taken, and the
+  // core performs the access again after its reset.
+  ren_reset_sync u_core_reset_sync (
+    .clk         (reg_clk),
+    .reset_n_in  (rst_n),
+    .scan_mode   (scan_mode),
+    .reset_n_out (core_running)
+  );
+
+  // Synchronise the handshake both ways
+  ren_sync u_request_sync (
+    .clk     (clk),
+    .reset_n (core_reset_n),
+    .d       (request),
+    .q       (request_seen)
+  );
+
+  ren_sync u_acknowledge_sync (
+    .clk     (reg_clk),
+    .reset_n (register_reset_n),
+    .d       (acknowledge),
+    .q       (acknowledge_seen)
+  );
+
+  // Decide the register-side steps
+  assign start = register_active & reg_req & !reg_ack & !request & !acknowledge_seen;
+  assign finish = register_active & core_running & request & acknowledge_seen;
+  assign ack_drop = reg_ack & !reg_req;
+
+  // Advance the register-side handshake
+  always_ff @(posedge reg_clk) begin
+    if (!register_active) begin
+      request <= 1'b0;
+      reg_ack <= 1'b0;
+    end else begin
+      if (start) begin
+        request <= 1'b1;
+      end else if (finish) begin
+        request <= 1'b0;
+      end
+      if (finish) begin
+        reg_ack <= 1'b1;
+      end else if (ack_drop) begin
+        reg_ack <= 1'b0;
+      end
+    end
+  end
+
+  // Hold the command while the request is up
+  always_ff @(posedge reg_clk) begin
+    if (start) begin
+      held_write <= reg_write;
+      held_address <= reg_addr;
+      held_wdata <= reg_wdata;
+    end
+  end
+
+  // Take the response with the acknowledge
+  always_ff @(posedge reg_clk) begin
+    if (finish) begin
+      reg_rdata <= held_rdata;
+      reg_err <= held_error;
+    end
+  end
+
+  // Decide the core-side steps
+  assign accept = core_active & request_seen & !busy & !acknowledge;
+  assign respond = core_active & busy & response_valid;
+
+  // Advance the core-side handshake
+  always_ff @(posedge clk) begin
+    if (!core_active) begin
+      busy <= 1'b0;
+      acknowledge <= 1'b0;
+      command_valid <= 1'b0;
+    end else begin
+      command_valid <= accept;
+      if (accept) begin
+        busy <= 1'b1;
+      end else if (respond) begin
+        busy <= 1'b0;
+      end
+      if (respond) begin
+        acknowledge <= 1'b1;
+      end else if (!request_seen) begin
+        acknowledge <= 1'b0;
+      end
+    end
+  end
+
+  // Copy the command into the core domain
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      command_write <= held_write;
+      command_address <= held_address;
+      command_wdata <= held_wdata;
+    end
+  end
+
+  // Hold the response while the acknowledge is up
+  always_ff @(posedge clk) begin
+    if (respond) begin
+      held_rdata <= response_data;
+      held_error <= response_error;
+    end
+  end
+
+endmodule
