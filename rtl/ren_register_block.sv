@@ -162,6 +162,7 @@ module ren_register_block #(
     end
   end
 
+  // Address the history row
   assign debug_read_lane = command_address[8:6];
   assign debug_read_row = command_address[5:0];
 
