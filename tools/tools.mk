@@ -1,0 +1,14 @@
+# Tool commands of the flow, included by the Makefile
+
+# Synthesis
+SYNTHESIS = gatesyn tools/synth.tcl
+SYNTHESIS_SUMMARY = grep -h -E "FLOW-04[0-2]|^fold loop"
+
+# Layout stages and their reports
+LAYOUT = laypnr -no_init -no_splash -threads $(THREADS) -exit
+
+# Cells that synthesis must not choose: no scan twin, falling edge, latches, and the kit's congested small cells
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DHLx* DLLx*
+
+# Clock gate for enables that synthesis finds
+CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
