@@ -109,7 +109,10 @@ module ren_register_bridge (
 
   // Take the response with the acknowledge
   always_ff @(posedge reg_clk) begin
-    if (finish) begin
+    if (!register_reset_n) begin
+      reg_rdata <= 32'd0;
+      reg_err <= 1'b0;
+    end else if (finish) begin
       reg_rdata <= held_rdata;
       reg_err <= held_error;
     end
