@@ -14,30 +14,69 @@
     "rtl/ren_freelist.sv",
     "rtl/ren_retire.sv",
     "rtl/ren_checkpoint.sv",
+    "rtl/ren_register_bridge.sv",
+    "rtl/ren_register_block.sv",
     "rtl/ren_regport.sv",
     "rtl/ren_mbist.sv",
     "rtl/sheave_ren.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.9009, "target_ns": 0.9009},
-    {"port": "reg_clk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "clk",
+      "period_ns": 0.9009,
+      "target_ns": 0.9009
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "sheave_ren_tb",
-    "files": ["model/sheave_ren_model_pkg.sv", "tb/sheave_ren_tb.sv"],
+    "files": [
+      "model/sheave_ren_model_pkg.sv",
+      "tb/sheave_ren_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/sheave_ren_model_pkg.sv",
-  "macros": ["fakeram_32x46", "fakeram7_64x28"],
+  "macros": [
+    "fakeram_32x46",
+    "fakeram7_64x28"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/sheave_ren_func.sdc"]},
-  "goal": {"figure": "bench_groups_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/sheave_ren_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_groups_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
