@@ -37,9 +37,10 @@ module ren_input #(
   logic [64*LANES-1:0]  skid_uop;
   logic [LANES-1:0]     head_lane_load;
   logic [LANES-1:0]     skid_lane_load;
+  logic                 ready_state;
 
   // Accept a group that has a valid lane
-  assign accept_lane = dec_lane_valid & {LANES{dec_valid & dec_ready}};
+  assign accept_lane = dec_lane_valid & {LANES{dec_valid & ready_state}};
   assign accept = |accept_lane;
 
   // Fill the head first, the skid entry only while the head waits
@@ -53,13 +54,16 @@ module ren_input #(
     if (!core_reset_n) begin
       input_valid <= 1'b0;
       skid_valid <= 1'b0;
-      dec_ready <= 1'b0;
+      ready_state <= 1'b0;
     end else begin
       input_valid <= !rdr_valid & (head_free ? (skid_valid | accept) : 1'b1);
       skid_valid <= skid_valid_next;
-      dec_ready <= !rdr_valid & !recovery_busy & !bist_hold & !skid_valid_next;
+      ready_state <= !rdr_valid & !recovery_busy & !bist_hold & !skid_valid_next;
     end
   end
+
+  // Drop dec_ready as soon as the reset asserts, which is before the flop's next edge
+  assign dec_ready = ready_state & core_reset_n;
 
   assign input_occupied = input_valid | skid_valid;
 

@@ -68,6 +68,7 @@ module ren_output #(
   logic                      credit_spare;
   logic                      credit_available;
   logic                      send;
+  logic                      dispatch_valid;
 
   // Classify each lane
   for (genvar i = 0; i < LANES; i++) begin : g_kind
@@ -151,7 +152,7 @@ module ren_output #(
   end
 
   // Count credits, taking returns one cycle late
-  assign credit_count_next = credit_count + 4'(credit_return) - 4'(dsp_valid);
+  assign credit_count_next = credit_count + 4'(credit_return) - 4'(dispatch_valid);
   assign credit_spare = (credit_count_next > 4'd1) | ((credit_count_next == 4'd1) & !send);
 
   always_ff @(posedge clk) begin
@@ -174,12 +175,12 @@ module ren_output #(
   // Drive the dispatch link, dropping a group at a redirect
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
-      dsp_valid <= 1'b0;
+      dispatch_valid <= 1'b0;
       dsp_group <= '0;
       dsp_slot_valid <= '0;
       dsp_slot_kind <= '0;
     end else begin
-      dsp_valid <= send & !rdr_valid;
+      dispatch_valid <= send & !rdr_valid;
       if (send) begin
         dsp_group <= result_tag;
         dsp_slot_valid <= result_lane_valid;
@@ -187,6 +188,9 @@ module ren_output #(
       end
     end
   end
+
+  // Drop dsp_valid as soon as the reset asserts, which is before the flop's next edge
+  assign dsp_valid = dispatch_valid & core_reset_n;
 
   for (genvar i = 0; i < LANES; i++) begin : g_dispatch
     always_ff @(posedge clk) begin
@@ -199,6 +203,6 @@ module ren_output #(
   end
 
   // Report an empty pipeline from the stage valid bits
-  assign pipeline_empty = !input_occupied & !depend_valid & !result_valid & !dsp_valid;
+  assign pipeline_empty = !input_occupied & !depend_valid & !result_valid & !dispatch_valid;
 
 endmodule
