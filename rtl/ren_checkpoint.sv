@@ -36,7 +36,10 @@ module ren_checkpoint #(
 
   // policy and status
   input  logic [5:0]               group_limit,
+  /* verilator lint_off UNUSEDSIGNAL */
+  // The hold only stops decode, so the groups already accepted still drain through renaming
   input  logic                     bist_hold,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [5:0]               inflight_count,
   output logic                     inflight_zero,
   output logic                     event_recovery,
@@ -169,11 +172,12 @@ module ren_checkpoint #(
   assign room_with_fire = (inflight_before_fire + 6'd1 < group_limit) & (inflight_before_fire < 6'd31);
   assign room_next = ren_fire ? room_with_fire : room_without_fire;
 
+  // Keep renaming the groups accepted before a BIST request, and stop once BIST owns the macros
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
       rename_allow <= 1'b0;
     end else begin
-      rename_allow <= pick_ready & room_next & !rdr_valid & !recover_valid & !bist_hold;
+      rename_allow <= pick_ready & room_next & !rdr_valid & !recover_valid & !bist_mode;
     end
   end
 
