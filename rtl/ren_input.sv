@@ -5,6 +5,7 @@ module ren_input #(
 ) (
   input  logic                 clk,
   input  logic                 core_reset_n,
+  input  logic                 port_reset_n,
 
   // decode link
   input  logic                 dec_valid,
@@ -62,8 +63,9 @@ module ren_input #(
     end
   end
 
-  // Drop dec_ready as soon as the reset asserts, which is before the flop's next edge
-  assign dec_ready = ready_state & core_reset_n;
+  // Drop dec_ready as soon as the reset asserts, ahead of the flop's next edge.
+  // port_reset_n has a synchroniser of its own, so it reaches the port without the core reset's buffer tree.
+  assign dec_ready = ready_state & port_reset_n;
 
   assign input_occupied = input_valid | skid_valid;
 

@@ -5,6 +5,7 @@ module ren_output #(
 ) (
   input  logic                      clk,
   input  logic                      core_reset_n,
+  input  logic                      port_reset_n,
   input  logic                      rdr_valid,
 
   // from the rename stage
@@ -189,8 +190,8 @@ module ren_output #(
     end
   end
 
-  // Drop dsp_valid as soon as the reset asserts, which is before the flop's next edge
-  assign dsp_valid = dispatch_valid & core_reset_n;
+  // Drop dsp_valid as soon as the reset asserts, ahead of the flop's next edge
+  assign dsp_valid = dispatch_valid & port_reset_n;
 
   for (genvar i = 0; i < LANES; i++) begin : g_dispatch
     always_ff @(posedge clk) begin

@@ -60,6 +60,7 @@ module sheave_ren #(
 );
 
   logic                      core_reset_n;
+  logic                      port_reset_n;
   logic                      register_reset_n;
 
   logic                      input_valid;
@@ -148,6 +149,14 @@ module sheave_ren #(
     .reset_n_out (core_reset_n)
   );
 
+  // Gate dec_ready and dsp_valid from a synchroniser that drives nothing else
+  ren_reset_sync u_port_reset (
+    .clk         (clk),
+    .reset_n_in  (rst_n),
+    .scan_mode   (scan_mode),
+    .reset_n_out (port_reset_n)
+  );
+
   ren_reset_sync u_register_reset (
     .clk         (reg_clk),
     .reset_n_in  (reg_rst_n),
@@ -161,6 +170,7 @@ module sheave_ren #(
   ) u_input (
     .clk              (clk),
     .core_reset_n     (core_reset_n),
+    .port_reset_n     (port_reset_n),
     .dec_valid        (dec_valid),
     .dec_ready        (dec_ready),
     .dec_lane_valid   (dec_lane_valid),
@@ -250,6 +260,7 @@ module sheave_ren #(
   ) u_output (
     .clk               (clk),
     .core_reset_n      (core_reset_n),
+    .port_reset_n      (port_reset_n),
     .rdr_valid         (rdr_valid),
     .ren_fire          (ren_fire),
     .group_tag         (group_tag),
