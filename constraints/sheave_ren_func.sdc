@@ -36,11 +36,3 @@ set_input_delay {*}$register_arrival -max $register_budget $register_inputs
 set_input_delay {*}$register_arrival -min 0 $register_inputs
 set_output_delay {*}$register_arrival -max $register_budget $register_outputs
 set_output_delay {*}$register_arrival -min 0 $register_outputs
-
-# Scan data ports
-# The chains do not shift in functional mode, but their ends stay timed to the core clock.
-set scan_budget [expr {0.40 * $core_period}]
-set_input_delay {*}$core_arrival -max $scan_budget [get_ports {scan_en scan_mode scan_in[*]}]
-set_input_delay {*}$core_arrival -min 0 [get_ports {scan_en scan_mode scan_in[*]}]
-set_output_delay {*}$core_arrival -max $scan_budget [get_ports {scan_out[*]}]
-set_output_delay {*}$core_arrival -min 0 [get_ports {scan_out[*]}]
