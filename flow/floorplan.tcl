@@ -1,0 +1,55 @@
+# Floorplan: outline, macros, rows, taps and pins
+
+source [file dirname [info script]]/setup.tcl
+read_views
+read_verilog $run_dir/synth.v
+link_design $design
+read_sdc $constraints_dir/sheave_ren_func.sdc
+
+# Measure the synthesized cells and macros
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+# Size the core from the utilization, two wide by three tall, on whole sites and rows
+foreach library [[ord::get_db] getLibs] {
+    set site_master [$library findSite $site]
+    if {$site_master ne "NULL"} break
+}
+set site_width [expr {double([$site_master getWidth]) / $dbu}]
+set row_height [expr {double([$site_master getHeight]) / $dbu}]
+set core_area [expr {($cell_area + $macro_area) / $floorplan_utilization}]
+set core_width [expr {$site_width * round(sqrt($core_area / $floorplan_aspect) / $site_width)}]
+set core_height [expr {$row_height * round($core_width * $floorplan_aspect / $row_height)}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+initialize_floorplan -site $site \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+report_figure cell_area_um2 [format %.1f $cell_area]
+report_figure macro_area_um2 [format %.1f $macro_area]
+report_figure core_um [format "%.3f x %.3f" $core_width $core_height]
+report_figure utilization_pct [format %.1f [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+set targets [open $run_dir/reports/floorplan_targets.txt w]
+puts $targets "synthesized_area_um2 [format %.3f [expr {$cell_area + $macro_area}]]"
+close $targets
+
+# Macros, rows beside them, taps and pins
+source [file dirname [info script]]/macros.tcl
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+source [file dirname [info script]]/pins.tcl
+
+save_stage floorplan

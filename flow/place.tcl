@@ -1,0 +1,60 @@
+# Placement at the real clock: global placement, repair, detailed placement
+
+source [file dirname [info script]]/setup.tcl
+open_stage grid
+set block [ord::get_db_block]
+
+# Buffer every port; the scan controls are constant in this mode, so they are buffered by hand
+set_opt_config -keep_port_buffers 1
+buffer_ports
+foreach port {scan_en scan_mode} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets -of_objects [get_ports $port]] \
+        -buffer_name ${port}_buffer -net_name ${port}_buffered
+}
+
+# Timing-driven global placement
+# Sizing keeps each cell's threshold until setup repair, so that the fold loop stays SLVT.
+set_opt_config -keep_sizing_vt 1
+global_placement -timing_driven -density $place_density
+
+# Repair slew, load and fan-out, the scan enable's tree included
+estimate_parasitics -placement
+repair_design -case_ports
+
+# Repair setup, swapping thresholds by slack
+set_opt_config -keep_sizing_vt 0
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Slack at the slow corner with ideal clocks
+set reports $run_dir/reports
+report_figure setup_wns_ps [format %.1f [worst_slack -max]]
+report_figure setup_tns_ps [format %.1f [total_negative_slack -max]]
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/placed_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/placed_electrical.txt
+report_design_area > $reports/placed_area.txt
+
+# List the 20 worst endpoints with their units
+set worst [open $reports/placed_worst.txt w]
+puts $worst [format "%-9s %-60s %s" slack_ps endpoint startpoint]
+foreach path [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1] {
+    puts $worst [format "%-9.1f %-60s %s" [get_property $path slack] \
+        [get_full_name [get_property $path endpoint]] [get_full_name [get_property $path startpoint]]]
+}
+close $worst
+
+# Count cells by threshold
+set thresholds {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![regexp {_ASAP7_75t_(\w+)$} [$master getName] -> vt]} continue
+    dict incr thresholds $vt
+}
+set total [tcl::mathop::+ {*}[dict values $thresholds]]
+dict for {vt count} $thresholds {
+    report_figure cells_$vt [format "%d (%.1f%%)" $count [expr {100.0 * $count / $total}]]
+}
+
+save_stage placed

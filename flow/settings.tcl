@@ -1,0 +1,35 @@
+# Sheave-REN layout settings, by stage
+
+# Floorplan
+set floorplan_utilization 0.56
+set floorplan_aspect 1.5
+set core_margin 1.08
+set region_widths {25.0 60.0 30.0}
+set macro_halo 2.0
+set macro_gap 2.0
+set tap_distance 25
+
+# Pins
+set pin_layers_west {M4}
+set pin_layers_east {M4 M6}
+set pin_layers_north {M5}
+set pin_layers_south {M5}
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M7
+set clock_wire_layer M5
+
+# Power grid
+set rail_width 0.018
+set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set strap_m7 {width 0.544 spacing 4.856 pitch 10.8 offset 1.0}
+set bump_pitch 50.0
+set bump_offset 25.0
+set bump_pad 16.0
+set top_strap_width 1.6
+
+# Placement
+set place_density 0.68
+set setup_margin 0.0
