@@ -36,12 +36,22 @@ report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -di
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/placed_electrical.txt
 report_design_area > $reports/placed_area.txt
 
-# List the 20 worst endpoints with their units
-set worst [open $reports/placed_worst.txt w]
-puts $worst [format "%-9s %-60s %s" slack_ps endpoint startpoint]
+# List the 20 worst endpoints with the units at both ends
+proc unit_of {pin} {
+    set name [get_full_name $pin]
+    if {[get_property $pin is_port]} { return port }
+    lindex [split $name ./] 0
+}
+set rows {}
 foreach path [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1] {
-    puts $worst [format "%-9.1f %-60s %s" [get_property $path slack] \
-        [get_full_name [get_property $path endpoint]] [get_full_name [get_property $path startpoint]]]
+    set start [get_property $path startpoint]
+    set end [get_property $path endpoint]
+    lappend rows [list [get_property $path slack] "[unit_of $start] -> [unit_of $end]" [get_full_name $end] [get_full_name $start]]
+}
+set worst [open $reports/placed_worst.txt w]
+puts $worst [format "%-9s %-28s %-56s %s" slack_ps units endpoint startpoint]
+foreach row [lrange [lsort -real -index 0 $rows] 0 19] {
+    puts $worst [format "%-9.1f %-28s %-56s %s" {*}$row]
 }
 close $worst
 
