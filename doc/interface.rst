@@ -294,6 +294,8 @@ Dispatch link and credits
 eight groups. The unit starts with eight credits after reset, spends one for
 every cycle with ``dsp_valid`` high, and gets one back for every cycle with
 ``dsp_credit`` high. It never drives ``dsp_valid`` without a credit.
+``dsp_credit`` is registered at the port, so a credit returned in cycle ``t``
+can be spent from cycle ``t + 2``.
 Dispatch returns one credit for every group it takes off the link, including
 groups that it discards after a redirect.
 
@@ -304,6 +306,9 @@ Latency
 
 A group accepted in cycle ``t`` is shown on ``dsp_valid`` in cycle ``t + 4``
 when credits are available and renaming is not held by the in-flight limit.
+The latency of a group is the number of cycles from its acceptance to its
+cycle on ``dsp_valid``, less the cycles in which it or a group ahead of it
+waited for a credit (counted as above) or for the in-flight limit.
 The requirements allow at most six cycles for a group that needs no sync. The
 unit sustains one group a cycle with eight ops, eight commits and a
 checkpoint in every cycle.
