@@ -51,6 +51,9 @@ add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
 
+# Every cell and macro must reach the grid
+foreach net_name {VDD VSS} { check_power_grid -net $net_name }
+
 # Bumps on the 50 um array, each net's offset by 25 um from the other's
 proc strap_centres {net_name layer} {
     set centres {}
@@ -71,6 +74,7 @@ set origin_x [lindex $ground_columns 0]
 set origin_y [expr {$bump_pad / 2}]
 set sources [open $run_dir/power_sources.toml w]
 puts $sources "# Feed points of the supply bumps on the M9 straps, in um"
+puts $sources "\[power\]"
 foreach net_name {VDD VSS} shift [list $bump_offset 0.0] columns [list $power_columns $ground_columns] {
     set points {}
     for {set x [expr {$origin_x + $shift}]} {$x < $die_x1} {set x [expr {$x + $bump_pitch}]} {
