@@ -63,9 +63,7 @@ module ren_freelist #(
   logic [LANES-1:0]      request;
   logic [LANES-1:0]      request_next;
   count_t                vacant;
-  count_t                vacant_next;
   logic [2:0]            request_slot [LANES];
-  logic [2:0]            request_slot_next [LANES];
 
   logic [GROUPS-1:0]     touched;
   logic [2:0]            group_count [GROUPS];
@@ -207,40 +205,43 @@ module ren_freelist #(
 
   // Ask the picker for lanes whose queue has room for everything already asked
   // A request is delivered two cycles later, so three entries let a lane allocate every cycle.
+  // Allocation arrives late, at the end of the fold, so it only selects between two ready answers.
+  for (genvar i = 0; i < LANES; i++) begin : g_request
+    logic [2:0] kept;
+    logic       room_if_kept;
+    logic       room_if_taken;
+
+    assign kept = 3'(queue_count[i]) + 3'(delivered[i]) + 3'(request[i]);
+    assign room_if_kept = kept < 3'(QUEUE_DEPTH);
+    assign room_if_taken = kept <= 3'(QUEUE_DEPTH);
+    assign request_next[i] = ren_consume[i] ? room_if_taken : room_if_kept;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      request <= '0;
+    end else begin
+      request <= request_next;
+    end
+  end
+
+  // Count the lanes that ask nothing, and give the requesting lanes the top slots in lane order
   always_comb begin
     logic [3:0] vacant_lanes;
     logic [2:0] above;
 
     vacant_lanes = '0;
     for (int i = 0; i < LANES; i++) begin
-      request_next[i] = (3'(queue_count_next[i]) + 3'(request[i])) < 3'(QUEUE_DEPTH);
-      vacant_lanes = vacant_lanes + 4'(!request_next[i]);
+      vacant_lanes = vacant_lanes + 4'(!request[i]);
     end
     for (int k = 0; k <= LANES; k++) begin
-      vacant_next[k] = (vacant_lanes >= 4'(k));
+      vacant[k] = (vacant_lanes >= 4'(k));
     end
 
-    // Give the requesting lanes the top slots, in lane order
     above = '0;
     for (int i = LANES - 1; i >= 0; i--) begin
-      request_slot_next[i] = 3'(LANES - 1) - above;
-      above = above + 3'(request_next[i]);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!core_reset_n) begin
-      request <= '0;
-      vacant <= '1;
-    end else begin
-      request <= request_next;
-      vacant <= vacant_next;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < LANES; i++) begin
-      request_slot[i] <= request_slot_next[i];
+      request_slot[i] = 3'(LANES - 1) - above;
+      above = above + 3'(request[i]);
     end
   end
 
@@ -391,11 +392,13 @@ module ren_freelist #(
     assign pick_physical[9*i +: 9] = queue_entry[i][0];
   end
 
-  // Report whether every lane holds a pick in the next cycle
+  // Report whether every lane holds a pick in the next cycle, even if it allocates now
+  // Allocation is left out because it arrives late. Taking it as certain costs a cycle only
+  // when a lane with one pick and no delivery due does not allocate.
   always_comb begin
     pick_ready = 1'b1;
     for (int i = 0; i < LANES; i++) begin
-      pick_ready = pick_ready & (queue_count_next[i] != 2'd0);
+      pick_ready = pick_ready & ((queue_count[i] >= 2'd2) | delivered[i]);
     end
   end
 
