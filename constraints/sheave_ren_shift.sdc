@@ -8,6 +8,11 @@ set register_period 10000.0
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_mode]
 
+# The tester also holds both resets inactive while it shifts. With the synchronisers bypassed,
+# a reset would otherwise reach the gated dec_ready and dsp_valid outputs within the shift cycle.
+set_case_analysis 1 [get_ports rst_n]
+set_case_analysis 1 [get_ports reg_rst_n]
+
 source [file join [file dirname [info script]] sheave_ren_common.sdc]
 
 # Scan ports, 40% of the shift period
