@@ -394,7 +394,9 @@ In-flight limit
 
 At most 32 groups are in flight, and at most the value of register
 GROUP_LIMIT. A group waits in the unit, without being renamed, while the
-limit is reached. Lowering the limit below the number in flight cancels
+limit is reached. A group-end record committed in cycle ``t`` makes room for a
+group renamed in cycle ``t + 2``, which is shown on ``dsp_valid`` in cycle
+``t + 4`` at the earliest. Lowering the limit below the number in flight cancels
 nothing, so renaming waits until enough groups have committed.
 
 Register port
