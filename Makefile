@@ -3,7 +3,7 @@
 include flow/config.mk
 
 RUN ?= build/$(DESIGN)
-SDC_FILES := constraints/sheave_ren_common.sdc constraints/sheave_ren_func.sdc constraints/sheave_ren_shift.sdc
+FUNC_SDC := constraints/sheave_ren_common.sdc constraints/sheave_ren_func.sdc
 FLOW_SCRIPTS := flow/config.mk flow/setup.tcl flow/settings.tcl
 
 include tools/tools.mk
@@ -36,7 +36,7 @@ endef
 
 # Synthesis
 $(RUN)/synth.stamp: FORCE
-	$(call stamp,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk flow/assign_vt.py,LANES=$(LANES) $(DONT_USE_CELLS) $(CLOCK_GATE_CELL) $(MAP_REGISTERS))
+	$(call stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk flow/assign_vt.py,LANES=$(LANES) $(DONT_USE_CELLS) $(CLOCK_GATE_CELL) $(MAP_REGISTERS))
 
 $(RUN)/synth.v: $(RUN)/synth.stamp
 	SDC_FILE=constraints/sheave_ren_func.sdc NETLIST=$(RUN)/synth_mapped.v FOLD_LOOP_LIST=$(RUN)/fold_loop.txt REPORT_DIR=$(RUN)/reports \
@@ -55,7 +55,7 @@ $(RUN)/grid.stamp: $(RUN)/scan.stamp FORCE
 	$(call stamp,$< $(FLOW_SCRIPTS) flow/grid.tcl,)
 
 $(RUN)/placed.stamp: $(RUN)/grid.stamp FORCE
-	$(call stamp,$< $(FLOW_SCRIPTS) $(SDC_FILES) flow/place.tcl,)
+	$(call stamp,$< $(FLOW_SCRIPTS) $(FUNC_SDC) flow/place.tcl,)
 
 $(RUN)/floorplan.odb: $(RUN)/floorplan.stamp | $(RUN)/synth.v
 $(RUN)/scan.odb: $(RUN)/scan.stamp | $(RUN)/floorplan.odb
