@@ -164,6 +164,11 @@ package sheave_ren_model_pkg;
     op_t group_ops [$];
     int group_syncs;
 
+    // Cases reached
+    int folds;
+    int overflow_syncs;
+    int chain_syncs;
+
     // Debug view of the history rows
     bit history_known [HISTORY_ROWS];
     bit history_valid [HISTORY_ROWS][MAX_LANES];
@@ -173,6 +178,9 @@ package sheave_ren_model_pkg;
     function new(int lanes);
       this.lanes = lanes;
       next_seq = 0;
+      folds = 0;
+      overflow_syncs = 0;
+      chain_syncs = 0;
       reset();
     endfunction
 
@@ -316,10 +324,16 @@ package sheave_ren_model_pkg;
         if (eligible) begin
           source = spec[uop_src(uop, 0)];
           sum = source.offset + imm;
-          if (last_writer[uop_src(uop, 0)] == KIND_SYNC || sum < OFFSET_MIN || sum > OFFSET_MAX)
+          if (sum < OFFSET_MIN || sum > OFFSET_MAX) begin
             kind = KIND_SYNC;
-          else
+            overflow_syncs++;
+          end else if (last_writer[uop_src(uop, 0)] == KIND_SYNC) begin
+            kind = KIND_SYNC;
+            chain_syncs++;
+          end else begin
             kind = KIND_FOLDED;
+            folds++;
+          end
         end
         if (slot_kind[lane] !== 2'(kind))
           fail($sformatf("group %0d slot %0d: kind %0d, expected %s (micro-op %h)",
@@ -436,6 +450,8 @@ package sheave_ren_model_pkg;
     function int expected_free_count();
       bit used [PHYS_REGS];
       int count = 0;
+      for (int p = 0; p < PHYS_REGS; p++)
+        used[p] = 0;
       for (int r = 0; r < ARCH_REGS; r++)
         if (!used[retire_map[r].preg]) begin
           used[retire_map[r].preg] = 1;
@@ -460,7 +476,7 @@ package sheave_ren_model_pkg;
         fail($sformatf("%s %0d reads %s, expected %s", name, r, mapping_text(seen), value_text(want)));
     endfunction
 
-    // Check a HISTORY read; returns 1 when the row was known
+    // Check a HISTORY read and tell whether the row was known
     function bit check_history(int lane, int row, logic [31:0] data);
       if (!history_known[row] || !history_valid[row][lane])
         return 0;

@@ -88,71 +88,93 @@ package sheave_ren_decode_pkg;
       endcase
     endfunction
 
+    // Draw every random field in its own statement, so that every simulator draws in the same order
+    function logic [63:0] filled_op(logic [7:0] opcode, bit fold, bit dst_valid, int dst,
+                                    bit src1_valid, int src1, bit src2_valid, int src2,
+                                    bit src3_valid, int src3, bit wide, int imm);
+      logic [2:0] spare = reserved();
+      int drawn_imm = wide_imm();
+      return make_uop(opcode, fold, dst_valid, dst, src1_valid, src1, src2_valid, src2, src3_valid, src3,
+                      spare, wide ? drawn_imm : imm);
+    endfunction
+
     function logic [63:0] alu_op(int dst, int src1, int src2);
-      return make_uop(8'h10 + 8'(random.below(16)), 0, 1, dst, 1, src1, 1, src2, 0, random.below(32),
-                      reserved(), wide_imm());
+      logic [7:0] opcode = 8'h10 + 8'(random.below(16));
+      int unused = random.below(32);
+      return filled_op(opcode, 0, 1, dst, 1, src1, 1, src2, 0, unused, 1, 0);
     endfunction
 
     function logic [63:0] load_op(int dst, int base);
-      return make_uop(8'h40 + 8'(random.below(8)), 0, 1, dst, 1, base, 0, random.below(32), 0, 0,
-                      reserved(), wide_imm());
+      logic [7:0] opcode = 8'h40 + 8'(random.below(8));
+      int unused = random.below(32);
+      return filled_op(opcode, 0, 1, dst, 1, base, 0, unused, 0, 0, 1, 0);
     endfunction
 
     function logic [63:0] store_op(int base, int data);
-      return make_uop(8'h50 + 8'(random.below(8)), 0, 0, random.below(32), 1, base, 1, data, 0, 0,
-                      reserved(), wide_imm());
+      logic [7:0] opcode = 8'h50 + 8'(random.below(8));
+      int unused = random.below(32);
+      return filled_op(opcode, 0, 0, unused, 1, base, 1, data, 0, 0, 1, 0);
     endfunction
 
     function logic [63:0] branch_op(int src1, int src2);
-      return make_uop(8'h60 + 8'(random.below(8)), 0, 0, random.below(32), 1, src1, 1, src2, 0, 0,
-                      reserved(), wide_imm());
+      logic [7:0] opcode = 8'h60 + 8'(random.below(8));
+      int unused = random.below(32);
+      return filled_op(opcode, 0, 0, unused, 1, src1, 1, src2, 0, 0, 1, 0);
     endfunction
 
     function logic [63:0] fold_op(int dst, int src1, int imm);
-      return make_uop(8'h20, 1, 1, dst, 1, src1, 0, random.below(32), 0, 0, reserved(), imm);
+      int unused = random.below(32);
+      return filled_op(8'h20, 1, 1, dst, 1, src1, 0, unused, 0, 0, 0, imm);
     endfunction
 
     function logic [63:0] workload_op();
       int choice = random.below(100);
+      int a = hot_register();
+      int b = hot_register();
+      int c = hot_register();
+      int d = hot_register();
       if (choice < 30)
-        return alu_op(hot_register(), hot_register(), hot_register());
+        return alu_op(a, b, c);
       if (choice < 45)
-        return load_op(hot_register(), hot_register());
+        return load_op(a, b);
       if (choice < 57)
-        return store_op(hot_register(), hot_register());
+        return store_op(a, b);
       if (choice < 65)
-        return branch_op(hot_register(), hot_register());
+        return branch_op(a, b);
       if (choice < 85)
-        return fold_op(hot_register(), hot_register(), signed_pick(1, 256));
+        return fold_op(a, b, signed_pick(1, 256));
       if (choice < 90)
         return fold_op(4, 4, random.chance(500) ? 8 : -8);
       if (choice < 93)
-        return fold_op(hot_register(), hot_register(), 0);
+        return fold_op(a, b, 0);
       if (choice < 96)
-        return make_uop(8'h18, 0, 1, hot_register(), 1, hot_register(), 1, hot_register(), 1, hot_register(),
-                        reserved(), wide_imm());
+        return filled_op(8'h18, 0, 1, a, 1, b, 1, c, 1, d, 1, 0);
       if (choice < 98)
-        return fold_op(hot_register(), hot_register(), signed_pick(1000, 2047));
-      return fold_op(hot_register(), hot_register(), signed_pick(2048, 100000));
+        return fold_op(a, b, signed_pick(1000, 2047));
+      return fold_op(a, b, signed_pick(2048, 100000));
     endfunction
 
     function logic [63:0] fold_heavy_op();
       int choice = random.below(100);
+      int a = fold_register();
+      int b = fold_register();
+      int c = hot_register();
+      int imm = edge_imm();
       if (choice < 55)
-        return fold_op(fold_register(), fold_register(), edge_imm());
+        return fold_op(a, b, imm);
       if (choice < 65)
-        return load_op(fold_register(), fold_register());
+        return load_op(a, b);
       if (choice < 75)
-        return store_op(fold_register(), fold_register());
+        return store_op(a, b);
       if (choice < 83)
-        return alu_op(fold_register(), fold_register(), hot_register());
+        return alu_op(a, b, c);
       if (choice < 88)
-        return fold_op(fold_register(), fold_register(), random.chance(500) ? 2048 : -2049);
+        return fold_op(a, b, random.chance(500) ? 2048 : -2049);
       if (choice < 92)
-        return make_uop(8'h21, 1, 1, fold_register(), 0, fold_register(), 0, 0, 0, 0, reserved(), edge_imm());
+        return filled_op(8'h21, 1, 1, a, 0, b, 0, 0, 0, 0, 0, imm);
       if (choice < 96)
-        return make_uop(8'h22, 1, 0, fold_register(), 1, fold_register(), 0, 0, 0, 0, reserved(), edge_imm());
-      return branch_op(fold_register(), fold_register());
+        return filled_op(8'h22, 1, 0, a, 1, b, 0, 0, 0, 0, 0, imm);
+      return branch_op(a, b);
     endfunction
 
     // Any bit pattern, with folds made likely
@@ -177,8 +199,10 @@ package sheave_ren_decode_pkg;
     endfunction
 
     function logic [63:0] destination_op();
-      logic [63:0] uop = alu_op(random.below(ARCH_REGS), hot_register(), hot_register());
-      return uop;
+      int dst = random.below(ARCH_REGS);
+      int src1 = hot_register();
+      int src2 = hot_register();
+      return alu_op(dst, src1, src2);
     endfunction
 
     function logic [MAX_LANES-1:0] lane_mask();

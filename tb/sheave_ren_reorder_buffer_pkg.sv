@@ -28,6 +28,7 @@ package sheave_ren_reorder_buffer_pkg;
     // Commit policy
     bit hold;
     int width;
+    bit width_random;
     int commit_per_mille;
     bit scatter;
     bit garbage;
@@ -62,11 +63,18 @@ package sheave_ren_reorder_buffer_pkg;
     int redirects;
     int flushes;
 
+    // Cases reached
+    int redirects_at_lane [MAX_LANES];
+    int redirects_committing;
+    int redirects_in_recovery;
+    int redirects_at_limit;
+
     function new(int lanes, sheave_ren_random random);
       this.lanes = lanes;
       this.random = random;
       hold = 0;
       width = lanes;
+      width_random = 0;
       commit_per_mille = 1000;
       scatter = 0;
       garbage = 0;
@@ -78,6 +86,11 @@ package sheave_ren_reorder_buffer_pkg;
       request_optional = 0;
       redirects = 0;
       flushes = 0;
+      for (int lane = 0; lane < MAX_LANES; lane++)
+        redirects_at_lane[lane] = 0;
+      redirects_committing = 0;
+      redirects_in_recovery = 0;
+      redirects_at_limit = 0;
       reset();
     endfunction
 
@@ -126,7 +139,7 @@ package sheave_ren_reorder_buffer_pkg;
 
     // Ops that a redirect may name now
     function bit may_name(int i, int cycle);
-      if (ops[i].named || ops[i].ready_cycle > cycle)
+      if (ops[i].named)
         return 0;
       if (recovering)
         return last_branch_seq >= 0 && ops[i].seq < last_branch_seq;
@@ -163,7 +176,7 @@ package sheave_ren_reorder_buffer_pkg;
               candidates.push_back(i);
         BRANCH_HEAD:
           foreach (ops[i]) begin
-            if (ops[i].serial != ops[0].serial || i >= width)
+            if (ops[i].serial != ops[0].serial || i >= lanes)
               break;
             if (ops[i].ready_cycle > cycle)
               break;
@@ -181,7 +194,7 @@ package sheave_ren_reorder_buffer_pkg;
         BRANCH_GROUP: begin
           serial = group_serial_at(request_group);
           foreach (ops[i])
-            if (ops[i].serial == serial && may_name(i, cycle))
+            if (ops[i].serial == serial && (request_lane < 0 || ops[i].lane == request_lane) && may_name(i, cycle))
               candidates.push_back(i);
         end
         default: ;
@@ -201,6 +214,7 @@ package sheave_ren_reorder_buffer_pkg;
     function void choose(int cycle);
       int branch_index = -1;
       int limit;
+      int drawn;
       redirect = 0;
       flush = 0;
       commit_count = 0;
@@ -232,6 +246,10 @@ package sheave_ren_reorder_buffer_pkg;
 
       // Commit in order, never past the branch
       limit = redirect ? branch_index + 1 : ops.size();
+      if (width_random) begin
+        drawn = random.range(1, width);
+        limit = (limit < drawn) ? limit : drawn;
+      end
       if (commit_count == 0 && !hold && random.chance(commit_per_mille))
         while (commit_count < width && commit_count < limit && ops[commit_count].ready_cycle <= cycle)
           commit_count++;
@@ -276,6 +294,10 @@ package sheave_ren_reorder_buffer_pkg;
         last_branch_seq = -1;
         flushes++;
       end else if (redirect) begin
+        redirects_at_lane[branch.lane]++;
+        redirects_committing += int'(commit_count > 0 && committed[committed.size() - 1].seq == branch.seq);
+        redirects_in_recovery += int'(recovering);
+        redirects_at_limit += int'(groups() >= MAX_IN_FLIGHT);
         index = index_of(branch.seq);
         if (index >= 0) begin
           ops[index].group_end = 1;

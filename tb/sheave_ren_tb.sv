@@ -2,6 +2,9 @@
 
 module sheave_ren_tb;
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   import sheave_ren_model_pkg::*;
   import sheave_ren_random_pkg::*;
   import sheave_ren_decode_pkg::*;
@@ -18,7 +21,7 @@ module sheave_ren_tb;
   localparam int LATENCY_GOAL = 6;
   localparam int REG_TIMEOUT = 400;
   localparam int BIST_TIMEOUT = 4000;
-  localparam real WATCHDOG_US = 400.0;
+  localparam real WATCHDOG_US = 120.0;
 
   localparam logic [9:0] ADDR_CONTROL = 10'h000;
   localparam logic [9:0] ADDR_GROUP_LIMIT = 10'h001;
@@ -158,16 +161,18 @@ module sheave_ren_tb;
   int last_redirect_cycle = -100;
   bit recovery_checked = 1;
   bit expect_flow = 0;
-  bit credit_zero_before = 0;
 
   int shown_groups = 0;
   int shown_syncs = 0;
   int unseen_groups = 0;
   int recoveries = 0;
   int stalls = 0;
+  int stalls_after_reset = 0;
   int accepted_groups = 0;
   int last_shown_cycle = 0;
 
+  int trace_from = -1;
+  int trace_to = -1;
   int previous_delay = 0;
   int previous_accept = 0;
   int max_latency = 0;
@@ -183,7 +188,6 @@ module sheave_ren_tb;
   real rst_fall_time = 0.0;
   bit reg_ack_seen = 0;
   real reg_ack_time = 0.0;
-  real reg_seen_time = 0.0;
   logic [31:0] reg_rdata_held = '0;
   logic reg_err_held = 1'b0;
   logic reg_ack_before = 1'b0;
@@ -208,7 +212,7 @@ module sheave_ren_tb;
     forever #(REG_PERIOD_NS / 2.0 * 1ns) reg_clk = ~reg_clk;
   end
 
-  // Core cycle: check what the unit shows, then drive the next edge
+  // Check what the unit shows, then drive the next edge
 
   always @(negedge clk) begin
     cycle++;
@@ -237,7 +241,7 @@ module sheave_ren_tb;
     unseen_groups = 0;
     recoveries = 0;
     stalls = 0;
-    credit_zero_before = 0;
+    stalls_after_reset = 0;
     recovery_checked = 1;
     group_limit_value = MAX_IN_FLIGHT;
     if (!limit_write_open) begin
@@ -280,12 +284,9 @@ module sheave_ren_tb;
     drive_idle();
   endfunction
 
-  // Cycles in which the unit may hold a group for credit
+  // Count a credit wait also in the cycle after a credit returns, because the unit may register dsp_credit first
   function automatic bit credit_wait();
-    bit now_zero = dispatch.credits == 0;
-    bit result = now_zero || credit_zero_before;
-    credit_zero_before = now_zero;
-    return result;
+    return dispatch.credits - int'(dispatch.returning) <= 0;
   endfunction
 
   function automatic void check_shown_group();
@@ -483,18 +484,25 @@ module sheave_ren_tb;
       ahead++;
     end
 
+    if (cycle >= trace_from && cycle <= trace_to)
+      $display("trace %0d: ready %b dsp %b tag %0d credits %0d returning %b pending %0d rob groups %0d first wait %0d",
+               cycle, ready, dsp_valid, dsp_group, dispatch.credits, dispatch.returning, pending.size(), rob.groups(),
+               pending.size() > 0 ? pending[0].wait_cycles : -1);
+
     // Offer a group from decode
     decode.step();
     offered = decode.offered;
     offer = decode.offer;
     accepted = offered && ready;
-    if (decode.offered && !ready) begin
+    if (offered && !ready) begin
       stalls++;
+      if (!ready_seen)
+        stalls_after_reset++;
       if (expect_flow)
         fail("dec_ready low while nothing should hold decode");
     end
 
-    // Apply the edge: redirect restore, commits, cancellation
+    // Restore the map, then apply the commits and cancel what the redirect removes
     if (rob.redirect)
       model.redirect(rob.branch.serial, rob.branch.lane);
     rob.apply_commits();
@@ -575,7 +583,7 @@ module sheave_ren_tb;
     end
   end
 
-  // One four-phase transfer, raised now; done is 0 when a reset cut it off
+  // Run one four-phase transfer from now, with done left at 0 when a reset cuts it off
   task automatic reg_transfer(input bit write, input logic [9:0] address, input logic [31:0] data,
                               output logic [31:0] rdata, output logic err, output bit done);
     int waited = 0;
@@ -608,7 +616,6 @@ module sheave_ren_tb;
     end
     rdata = reg_rdata;
     err = reg_err;
-    reg_seen_time = $realtime;
     reg_transfer_cycles = cycle - start_cycle;
     reg_req = 1'b0;
     reg_write = 1'(random.below(2));
@@ -716,6 +723,7 @@ module sheave_ren_tb;
   task automatic set_flowing();
     rob.hold = 0;
     rob.width = LANES;
+    rob.width_random = 0;
     rob.commit_per_mille = 1000;
     rob.redirect_per_mille = 0;
     rob.flush_per_mille = 0;
@@ -781,7 +789,9 @@ module sheave_ren_tb;
       fail($sformatf("%s: SYNCS reads %0d, expected %0d to %0d", where, data, shown_syncs,
                      shown_syncs + LANES * unseen_groups));
     read_expect(ADDR_RECOVERIES, 32'(recoveries), "RECOVERIES");
-    read_expect(ADDR_STALLS, 32'(stalls), "STALLS");
+    reg_read(ADDR_STALLS, data, err);
+    if (err !== 1'b0 || data > stalls || data < stalls - stalls_after_reset)
+      fail($sformatf("%s: STALLS reads %0d, expected %0d to %0d", where, data, stalls - stalls_after_reset, stalls));
   endtask
 
   // Hold commits until the unit stops renaming, then check the count in flight
@@ -1000,7 +1010,7 @@ module sheave_ren_tb;
           build_start();
           for (int lane = 0; lane < LANES; lane++)
             build_lane(lane, (lane < 2) ? decode.alu_op(decode.random.range(12, 31), 2, 3)
-                                        : decode.alu_op(decode.random.range(12, 31), decode.hot_register(), 1));
+                                        : decode.alu_op(12 + lane, decode.hot_register(), 1));
           build_end();
         end
       end
@@ -1025,6 +1035,10 @@ module sheave_ren_tb;
     end
     run_program("pushes");
     rob.width = LANES;
+    $display("bench: cycle %0d fold: %0d folds, %0d syncs on overflow, %0d syncs by the chain rule so far", cycle,
+             model.folds, model.overflow_syncs, model.chain_syncs);
+    if (model.overflow_syncs == 0 || model.chain_syncs == 0)
+      fail("the directed fold chains reached no sync by overflow or by the chain rule");
 
     // A sync in every group must not hold decode
     $display("bench: cycle %0d fold: a sync in every group", cycle);
@@ -1091,7 +1105,7 @@ module sheave_ren_tb;
     $display("bench: cycle %0d redirect: at the in-flight limit", cycle);
     for (int position = 0; position < 3; position++) begin
       fill_to_limit(MAX_IN_FLIGHT, "redirect at the limit");
-      send_request(BRANCH_GROUP, 0, (position == 0) ? 0 : (position == 1) ? 15 : MAX_IN_FLIGHT - 1,
+      send_request(BRANCH_GROUP, -1, (position == 0) ? 0 : (position == 1) ? 15 : MAX_IN_FLIGHT - 1,
                    "redirect at the limit");
       wait_cycles(10);
       rob.hold = 0;
@@ -1101,6 +1115,8 @@ module sheave_ren_tb;
     // Redirect in the cycle the branch's group commits
     $display("bench: cycle %0d redirect: in the commit cycle of the branch's group", cycle);
     traffic(LANES_ALL, PROFILE_MIXED);
+    rob.width = LANES;
+    rob.width_random = 1;
     for (int lane = 0; lane < LANES; lane++) begin
       rob.hold = 1;
       wait_cycles(12);
@@ -1108,13 +1124,15 @@ module sheave_ren_tb;
       send_request(BRANCH_HEAD, lane, 0, "redirect at commit");
       wait_cycles(20);
     end
+    rob.width = 6;
+    rob.width_random = 0;
 
     // A second redirect to an older lane of the same group, then a flush
     $display("bench: cycle %0d redirect: older lane of the same group, then a flush", cycle);
     for (int i = 0; i < 12; i++) begin
       rob.hold = 1;
       wait_cycles(8);
-      send_request(BRANCH_LANE, 2 + i % (LANES - 2), 0, "first redirect");
+      send_request(BRANCH_GROUP, 2 + i % (LANES - 2), -1, "first redirect");
       wait_cycles(i % 3);
       send_request(BRANCH_OLDER_SAME_GROUP, 0, 0, "older lane");
       wait_cycles((i / 3) % 4);
@@ -1142,7 +1160,13 @@ module sheave_ren_tb;
     rob.flush_per_mille = 5;
     wait_cycles(2500);
     drain("redirect");
-    $display("bench: %0d redirects and %0d flushes", rob.redirects, rob.flushes);
+    $display("bench: %0d redirects and %0d flushes; %0d in recovery, %0d at the limit, %0d in the commit cycle of the branch",
+             rob.redirects, rob.flushes, rob.redirects_in_recovery, rob.redirects_at_limit, rob.redirects_committing);
+    for (int lane = 0; lane < LANES; lane++)
+      if (rob.redirects_at_lane[lane] == 0)
+        fail($sformatf("no redirect named lane %0d", lane));
+    if (rob.redirects_in_recovery == 0 || rob.redirects_at_limit == 0 || rob.redirects_committing == 0)
+      fail("a redirect case of the test was not reached");
   endtask
 
   task automatic test_flush();
@@ -1250,7 +1274,10 @@ module sheave_ren_tb;
     // Free-list pressure from lane 0 alone
     $display("bench: cycle %0d stall: free-list pressure", cycle);
     traffic(LANES_FIRST, PROFILE_DEST);
-    wait_cycles(1500);
+    wait_cycles(50);
+    expect_flow = 1;
+    wait_cycles(1450);
+    expect_flow = 0;
     fill_to_limit(MAX_IN_FLIGHT, "lane 0 with commit stopped");
     rob.hold = 0;
     wait_cycles(200);
@@ -1266,15 +1293,21 @@ module sheave_ren_tb;
   int bist_accept = 0;
   int bist_request = 0;
   int bist_hits = 0;
+  int bist_cycles = 0;
 
   task automatic run_bist(int offer_delay, bit repeat_request, string where);
     logic [31:0] data;
     logic err;
     bit done;
     int waited = 0;
+    int released;
+    logic [31:0] in_flight;
     int seen_accepted = accepted_groups;
     bist_pending = 1;
     decode.enable = 0;
+    rob.hold = 1;
+    rob.redirect_per_mille = 0;
+    rob.flush_per_mille = 0;
     bist_ready_fall = -1;
     bist_accept = -1;
     bist_request = -1;
@@ -1311,7 +1344,22 @@ module sheave_ren_tb;
     $display("bench: cycle %0d %s: group accepted in cycle %0d, dec_ready fell in cycle %0d", cycle, where,
              bist_accept, bist_ready_fall);
 
+    // Hold commits so that BIST must wait, and recover a checkpoint meanwhile
+    wait_cycles(12);
+    if (rob.ops.size() > 0) begin
+      reg_read(ADDR_STATUS, data, err);
+      reg_read(ADDR_INFLIGHT, in_flight, err);
+      if (err !== 1'b0 || data[0] !== 1'b0)
+        fail($sformatf("%s: STATUS reads %h, BIST running with %0d groups in flight (INFLIGHT reads %0d)", where, data,
+                       rob.groups(), in_flight));
+      send_request(BRANCH_GROUP, -1, 0, "redirect while BIST waits");
+      wait_cycles(12);
+    end
+    rob.hold = 0;
+    released = cycle;
+
     // Check STATUS while BIST runs, and a second start that must be ignored
+    wait_cycles(30);
     reg_read(ADDR_STATUS, data, err);
     if (err !== 1'b0 || data[1:0] !== 2'b01)
       fail($sformatf("%s: STATUS reads %h while BIST runs", where, data));
@@ -1325,8 +1373,10 @@ module sheave_ren_tb;
         break;
       end
     end
-    $display("bench: cycle %0d %s: BIST took %0d cycles from the request", cycle, where, cycle - bist_request);
-    if (repeat_request && cycle - bist_request > 1500)
+    $display("bench: cycle %0d %s: BIST done %0d cycles after commits resumed", cycle, where, cycle - released);
+    if (bist_cycles == 0)
+      bist_cycles = cycle - released;
+    else if (repeat_request && cycle - released > bist_cycles + bist_cycles / 2)
       fail($sformatf("%s: a start request while BIST ran seems to have started it again", where));
     bist_pending = 0;
     model.forget_history();
@@ -1512,7 +1562,7 @@ module sheave_ren_tb;
         end
       join
       limit_write_open = 0;
-      acknowledged = reg_seen_time < rst_fall_time;
+      acknowledged = reg_ack_seen && reg_ack_time < rst_fall_time;
       reg_read(ADDR_GROUP_LIMIT, data, err);
       if (acknowledged) begin
         if (data !== 32'd32)
@@ -1638,9 +1688,11 @@ module sheave_ren_tb;
   endtask
 
   task automatic test_reset_both();
+    lane_mode_t lane_mode;
     $display("bench: cycle %0d reset_both: from random states", cycle);
     for (int delay = 0; delay <= 14; delay++) begin
-      traffic(decode.random.chance(500) ? LANES_ALL : LANES_ANY, decode.random.chance(500) ? PROFILE_MIXED : PROFILE_FOLD);
+      lane_mode = decode.random.chance(500) ? LANES_ALL : LANES_ANY;
+      traffic(lane_mode, decode.random.chance(500) ? PROFILE_MIXED : PROFILE_FOLD);
       decode.garbage = 1;
       rob.garbage = 1;
       set_flowing();
@@ -1661,13 +1713,18 @@ module sheave_ren_tb;
   task automatic test_random();
     logic [31:0] data;
     logic err;
+    lane_mode_t lane_mode;
+    int delay;
     int phase_cycles;
     decode.garbage = 1;
     rob.garbage = 1;
+    rob.request_optional = 1;
     for (int phase = 0; phase < 40; phase++) begin
-      traffic(lane_mode_t'(decode.random.below(5)), profile_t'(decode.random.below(5)));
+      lane_mode = lane_mode_t'(decode.random.below(5));
+      traffic(lane_mode, profile_t'(decode.random.below(5)));
       decode.offer_per_mille = decode.random.chance(700) ? 1000 : decode.random.range(100, 900);
       rob.width = decode.random.range(1, LANES);
+      rob.width_random = decode.random.chance(300);
       rob.commit_per_mille = decode.random.range(300, 1000);
       rob.scatter = decode.random.chance(500);
       rob.exec_min = decode.random.range(1, 3);
@@ -1704,24 +1761,21 @@ module sheave_ren_tb;
           if (phase % 2)
             check_maps("random");
         end
-        6: begin
-          rob.request_optional = 1;
-          send_request(BRANCH_HEAD, decode.random.below(2), 0, "random redirect at commit");
-          rob.request_optional = 0;
-        end
+        6: send_request(BRANCH_HEAD, decode.random.below(2), 0, "random redirect at commit");
         7: begin
           send_request(BRANCH_LANE, decode.random.range(1, LANES - 1), 0, "random redirect");
           wait_cycles(decode.random.below(4));
-          rob.request_optional = 1;
           send_request(decode.random.chance(500) ? BRANCH_OLDER : BRANCH_FLUSH, 0, 0, "random second redirect");
-          rob.request_optional = 0;
         end
         8: if (phase % 4 == 0) begin
           reset_garbage = 1;
           core_reset(CORE_RESET_CYCLES + decode.random.below(8));
           reset_garbage = 0;
         end
-        9: if (phase % 4 == 1) register_reset_sweep(decode.random.below(14), decode.random.below(2), 0, 0);
+        9: if (phase % 4 == 1) begin
+          delay = decode.random.below(14);
+          register_reset_sweep(delay, decode.random.below(2), 0, 0);
+        end
         10: if (phase == 10 || phase == 30) run_bist(0, 0, "random BIST");
         default: ;
       endcase
@@ -1751,6 +1805,8 @@ module sheave_ren_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("trace_from=%d", trace_from));
+    void'($value$plusargs("trace_to=%d", trace_to));
     $display("bench: test %s, seed %0d", test_name, seed);
 
     random = new(longint'(seed));
