@@ -323,6 +323,8 @@ module sheave_ren_tb;
     for (int lane = 0; lane < LANES; lane++) begin
       slot_valid[lane] = dsp_slot_valid[lane];
       slot_kind[lane] = dsp_slot_kind[2*lane +: 2];
+      if (slot_kind[lane] === 2'd3)
+        fail($sformatf("group %0d slot %0d: kind 3 driven", dsp_group, lane));
       slot_uop[lane] = dsp_uop[64*lane +: 64];
       dst_map[lane] = dsp_dst_map[21*lane +: 21];
       for (int s = 0; s < 3; s++)
@@ -1543,7 +1545,7 @@ module sheave_ren_tb;
 
     // Reset in each core cycle of a transfer
     $display("bench: cycle %0d reset_core: in each cycle of a transfer", cycle);
-    for (int delay = 0; delay <= transfer + 3; delay++) begin
+    for (int delay = 0; delay <= 2 * transfer + 6; delay++) begin
       sweep_value = (sweep_value == 31) ? 30 : 31;
       limit_write_open = 1;
       limit_write_value = sweep_value;
@@ -1582,10 +1584,30 @@ module sheave_ren_tb;
     // A group and an access in the first cycle after a reset at minimum length
     $display("bench: cycle %0d reset_core: access and group right after reset", cycle);
     for (int i = 0; i < 4; i++) begin
-      decode.enable = 1;
-      core_reset(CORE_RESET_CYCLES);
-      reg_read(ADDR_GROUPS, data, err);
-      wait_cycles(40);
+      decode.enable = 0;
+      fork
+        core_reset(CORE_RESET_CYCLES);
+        begin
+          while (!in_reset)
+            @(stepped);
+          build_start();
+          for (int lane = 0; lane <= i; lane++)
+            build_lane(lane, decode.workload_op());
+          build_end();
+        end
+      join
+      fork
+        begin
+          @(negedge reg_clk);
+          reg_transfer(1'b0, ADDR_GROUPS, 32'd0, data, err, done);
+          if (!done || err !== 1'b0 || data > 1)
+            fail($sformatf("GROUPS read in the first cycle after the core reset gives %0d err %b", data, err));
+        end
+        wait_cycles(60);
+      join
+      if (shown_groups != 1)
+        fail($sformatf("%0d groups shown after a core reset with one group offered", shown_groups));
+      check_counters("after a core reset");
     end
     drain("reset_core");
   endtask
