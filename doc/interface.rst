@@ -436,7 +436,8 @@ acknowledges while the core domain is in reset.
    * - 0x002
      - STATUS
      - read
-     - [0] BIST running. [1] BIST done. [2] a BIST fail in any macro.
+     - [0] BIST running: March C- is in progress, which excludes the wait
+       for groups in flight. [1] BIST done. [2] a BIST fail in any macro.
        [3] the pipeline holds no group. [4] idle: the pipeline holds no
        group and no group is in flight.
    * - 0x003

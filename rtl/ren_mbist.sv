@@ -51,7 +51,7 @@ module ren_mbist #(
   logic [16+LANES-1:0]    mismatch;
 
   assign bist_hold = holding;
-  assign bist_running = holding;
+  assign bist_running = bist_mode;
 
   // Wait a few cycles for groups accepted before the hold, then for an empty pipeline
   assign quiet = (settle_count == SETTLE_CYCLES) & pipeline_empty & inflight_zero;
