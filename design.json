@@ -49,13 +49,28 @@
     "top": "sheave_ren_tb",
     "files": [
       "model/sheave_ren_model_pkg.sv",
+      "tb/sheave_ren_random_pkg.sv",
+      "tb/sheave_ren_decode_pkg.sv",
+      "tb/sheave_ren_dispatch_pkg.sv",
+      "tb/sheave_ren_reorder_buffer_pkg.sv",
       "tb/sheave_ren_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=half",
+      "+test=idle",
+      "+test=fold",
+      "+test=redirect",
+      "+test=flush",
+      "+test=stall",
+      "+test=regport",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=reset_both",
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/specification.rst",
