@@ -1,0 +1,72 @@
+Sheave-REN runs
+===============
+
+Each row is one run of the flow on the RTL of the named commit. The stage is
+the last one reached. Slack is at SS 0.63 V 100 C in ``func``, with scan
+flops, clock gates, 5% derate and 27 ps setup uncertainty, and ideal clocks
+before the clock tree. Cells are as placed, without taps and macros. A record
+of each run that decided something follows the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - LANES
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Core (um)
+   * - trial-8
+     - 6d56697
+     - 8
+     - placed
+     - +14.3
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 103,771
+     - 127.0 x 190.6
+   * - trial-7
+     - 6d56697
+     - 7
+     - placed
+     - +16.2
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 92,473
+     - 120.5 x 180.6
+   * - trial-6
+     - 6d56697
+     - 6
+     - placed
+     - +13.8
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 80,827
+     - 114.0 x 171.2
+   * - trial-5
+     - 6d56697
+     - 5
+     - placed
+     - +29.8
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 70,177
+     - 107.1 x 160.7
+
+Records
+-------
+
+- Trial sizing (lanes): first synthesis count and the choice of ``LANES``.
