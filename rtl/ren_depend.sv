@@ -1,7 +1,7 @@
 // Dependency stage
 
 module ren_depend #(
-  parameter int LANES = 8
+  parameter int LANES = 6
 ) (
   input  logic                      clk,
   input  logic                      core_reset_n,

@@ -11,7 +11,7 @@ module sheave_ren_tb;
   import sheave_ren_dispatch_pkg::*;
   import sheave_ren_reorder_buffer_pkg::*;
 
-  localparam int LANES = 8;
+  localparam int LANES = 6;
 
   localparam real REG_PERIOD_NS = 5.0;
   localparam int CORE_RESET_CYCLES = 16;
