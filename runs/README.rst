@@ -65,8 +65,20 @@ of each run that decided something follows the table.
      - not routed
      - 70,177
      - 107.1 x 160.7
+   * - placed
+     - d264d6b
+     - 6
+     - placed
+     - +26.3
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 81,190
+     - 114.2 x 171.2
 
 Records
 -------
 
 - Trial sizing (lanes): first synthesis count and the choice of ``LANES``.
+- Placed at six lanes: the placed design at the real clock and its worst paths.
