@@ -74,7 +74,7 @@ of each run that decided something follows the table.
      - not timed
      - not routed
      - not routed
-     - 81,190
+     - 81,192
      - 114.2 x 171.2
 
 Records

@@ -15,7 +15,7 @@ cycle: no map-to-map path is among the twenty worst.
    * - Synthesized cells
      - 67,699 (SLVT 12.8%, LVT 15.6%, RVT 71.6%)
    * - Placed cells (taps and macros aside)
-     - 81,190
+     - 81,192
    * - Core
      - 114.2 um x 171.2 um, 56.0% at the floorplan
    * - Utilization after placement
