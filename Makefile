@@ -71,6 +71,61 @@ $(RUN)/%.odb:
 	$(LAYOUT) -log $(RUN)/logs/$*.log $(STAGE_SCRIPT) > /dev/null 2>&1 || { tail -30 $(RUN)/logs/$*.log; exit 1; }
 	@grep -h "^report:" $(RUN)/logs/$*.log || true
 
+# Scan chains, clock trees and routing, each stage restarting from the one before
+MODE_SDC := constraints/sheave_ren_common.sdc constraints/sheave_ren_func.sdc constraints/sheave_ren_shift.sdc
+.PHONY: stitch cts global_route route final gds
+
+stitch: $(RUN)/stitched.odb
+cts: $(RUN)/cts.odb
+global_route: $(RUN)/global_route.odb
+route: $(RUN)/routed.odb
+final: $(RUN)/final.odb
+gds: $(RUN)/final.gds
+
+$(RUN)/stitched.stamp: $(RUN)/placed.stamp FORCE
+	$(call stamp,$< $(FLOW_SCRIPTS) $(FUNC_SDC) flow/scan_stitch.tcl,)
+
+$(RUN)/cts.stamp: $(RUN)/stitched.stamp FORCE
+	$(call stamp,$< $(FLOW_SCRIPTS) $(MODE_SDC) flow/cts.tcl,)
+
+$(RUN)/global_route.stamp: $(RUN)/cts.stamp FORCE
+	$(call stamp,$< $(FLOW_SCRIPTS) $(MODE_SDC) flow/global_route.tcl,)
+
+$(RUN)/routed.stamp: $(RUN)/global_route.stamp FORCE
+	$(call stamp,$< $(FLOW_SCRIPTS) $(MODE_SDC) flow/detail_route.tcl,)
+
+$(RUN)/final.stamp: $(RUN)/routed.stamp FORCE
+	$(call stamp,$< $(FLOW_SCRIPTS) $(MODE_SDC) flow/final.tcl,)
+
+$(RUN)/stitched.odb: $(RUN)/stitched.stamp | $(RUN)/placed.odb
+$(RUN)/cts.odb: $(RUN)/cts.stamp | $(RUN)/stitched.odb
+$(RUN)/global_route.odb: $(RUN)/global_route.stamp | $(RUN)/cts.odb
+$(RUN)/routed.odb: $(RUN)/routed.stamp | $(RUN)/global_route.odb
+$(RUN)/final.odb: $(RUN)/final.stamp | $(RUN)/routed.odb
+
+$(RUN)/stitched.odb: STAGE_SCRIPT = flow/scan_stitch.tcl
+$(RUN)/cts.odb: STAGE_SCRIPT = flow/cts.tcl
+$(RUN)/global_route.odb: STAGE_SCRIPT = flow/global_route.tcl
+$(RUN)/routed.odb: STAGE_SCRIPT = flow/detail_route.tcl
+$(RUN)/final.odb: STAGE_SCRIPT = flow/final.tcl
+
+# GDS of the final layout, merged with the kit's cells
+$(RUN)/final.gds: $(RUN)/final.odb flow/merge_gds.py
+	$(PYTHON_EXE) flow/merge_gds.py $(RUN)/final.def $@ > $(RUN)/logs/gds.log 2>&1 || { tail -20 $(RUN)/logs/gds.log; exit 1; }
+	@grep -h "^report:" $(RUN)/logs/gds.log || true
+
+# Sign-off inputs: the SRAMs' Liberty without placeholder power, and the grid's feed points
+MACRO_LIBS := $(RUN)/macros/fakeram_32x46.lib $(RUN)/macros/fakeram7_64x28.lib
+.PHONY: signoff-inputs power-sources
+signoff-inputs: $(MACRO_LIBS) $(RUN)/final.gds
+
+$(RUN)/macros/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib flow/macro_liberty.py
+	@mkdir -p $(@D)
+	python3 flow/macro_liberty.py $< $@
+
+power-sources: $(RUN)/grid.odb
+	cp $(RUN)/power_sources.toml signoff/sheave_ren.power.toml
+
 # Picture of the placed design
 $(RUN)/reports/placed.png: $(RUN)/placed.odb flow/picture.tcl
 	STAGE=placed $(VIEWER) flow/picture.tcl > $(RUN)/logs/picture.log 2>&1 || { tail -20 $(RUN)/logs/picture.log; exit 1; }

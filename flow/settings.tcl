@@ -33,3 +33,22 @@ set top_strap_width 1.6
 # Placement
 set place_density 0.68
 set setup_margin 0.0
+
+# Scan chains
+set scan_core_chains 15
+set scan_register_chain 15
+
+# Clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 25
+set clock_max_slew 50
+set hold_margin 10
+set clock_ndr half
+
+# Global route
+set clock_min_routing_layer M4
+set routing_adjustment 0.25
+
+# Final layout
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -63,3 +63,42 @@ proc save_stage {stage} {
 proc report_figure {name value} {
     puts "report: $name $value"
 }
+
+# Read the kit with the slow and the fast libraries
+proc read_scene_views {} {
+    foreach file $::lef_files { read_lef $file }
+    set files {}
+    foreach file [concat $::libraries(SS) $::libraries(FF)] {
+        if {$file ni $files} { lappend files $file }
+    }
+    foreach file $files { read_liberty $file }
+}
+
+# Open a saved stage timed in both modes at the slow and the fast corner
+proc open_stage_scenes {stage} {
+    read_scene_views
+    read_db $::run_dir/$stage.odb
+    read_mode_constraints
+    foreach mode {func shift} {
+        define_scene ${mode}_slow -mode $mode -liberty $::libraries(SS)
+        define_scene ${mode}_fast -mode $mode -liberty $::libraries(FF)
+    }
+    source $::platform_dir/setRC.tcl
+    set_wire_rc -clock -layer $::clock_wire_layer
+    set_routing_layers -signal $::min_routing_layer-$::max_routing_layer
+    set_dont_use $::dont_use_cells
+}
+
+# Read the constraints of both modes
+proc read_mode_constraints {} {
+    foreach mode {func shift} { read_sdc -mode $mode $::constraints_dir/sheave_ren_$mode.sdc }
+}
+
+# Print setup and hold slack of every scene
+proc report_scene_slack {} {
+    foreach scene [get_scenes] {
+        set name [$scene name]
+        report_figure setup_wns_${name}_ps [format %.1f [worst_slack -max -scene $name]]
+        report_figure hold_wns_${name}_ps [format %.1f [worst_slack -min -scene $name]]
+    }
+}
