@@ -35,7 +35,12 @@ set_keep_registers
 set_clock_gating -cells $::env(CLOCK_GATE_CELL)
 
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
-synthesize
+
+# Keep the inner stages and the hints that guide the equivalence check
+# The clock gates inferred from enables need the hints as well as the stages.
+file delete -force $::env(HINTS_DIR)
+synthesize -stages $::env(HINTS_DIR)
+write_hints $::env(HINTS_DIR)
 
 # Write the netlist and reports
 set reports $::env(REPORT_DIR)

@@ -1,7 +1,7 @@
 # Tool commands of the flow, included by the Makefile
 
 # Synthesis
-SYNTHESIS = gatesyn tools/synth.tcl
+SYNTHESIS = HINTS_DIR=$(RUN)/hints gatesyn tools/synth.tcl
 SYNTHESIS_SUMMARY = grep -h -E "FLOW-04[0-2]|^fold loop"
 
 # Layout stages and their reports
