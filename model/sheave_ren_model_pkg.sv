@@ -168,6 +168,7 @@ package sheave_ren_model_pkg;
     int folds;
     int overflow_syncs;
     int chain_syncs;
+    int highest_fresh;
 
     // Debug view of the history rows
     bit history_known [HISTORY_ROWS];
@@ -181,6 +182,7 @@ package sheave_ren_model_pkg;
       folds = 0;
       overflow_syncs = 0;
       chain_syncs = 0;
+      highest_fresh = -1;
       reset();
     endfunction
 
@@ -270,6 +272,8 @@ package sheave_ren_model_pkg;
                        tag, lane, seen.preg, owner[seen.preg]));
       producer[seen.preg] = FIRST_OP + seq;
       owner[seen.preg] = seq;
+      if (int'(seen.preg) > highest_fresh)
+        highest_fresh = int'(seen.preg);
     endfunction
 
     // Predict and check one renamed group as shown on the dispatch link

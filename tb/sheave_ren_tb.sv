@@ -1209,6 +1209,33 @@ module sheave_ren_tb;
       send_request(BRANCH_FLUSH, 0, 0, "second flush");
     end
 
+    // Flush at the in-flight limit with every lane taking a register, so that the high free-list groups are in use
+    $display("bench: cycle %0d flush: every lane allocating at the in-flight limit", cycle);
+    traffic(LANES_ALL, PROFILE_DEST);
+    set_flowing();
+    for (int i = 0; i < 8; i++) begin
+      fill_to_limit(MAX_IN_FLIGHT, "flush at the limit");
+      rob.hold = 0;
+      wait_cycles(4 + 6 * i);
+      send_request(BRANCH_FLUSH, 0, 0, "flush at the limit");
+    end
+    fill_to_limit(MAX_IN_FLIGHT, "refill after the flushes");
+    rob.hold = 0;
+
+    // Flush in steady traffic that keeps the in-flight limit reached
+    rob.exec_min = 40;
+    rob.exec_max = 60;
+    for (int i = 0; i < 12; i++) begin
+      wait_cycles(100 + decode.random.below(100));
+      send_request(BRANCH_FLUSH, 0, 0, "flush in full traffic");
+    end
+    drain("flush at the limit");
+    $display("bench: cycle %0d flush: fresh registers up to p%0d", cycle, model.highest_fresh);
+    if (model.highest_fresh < PHYS_REGS / 2)
+      fail("the flushes at the limit never handed out a register of the upper half");
+    rob.exec_min = 1;
+    rob.exec_max = 4;
+
     // Flushes at random
     rob.flush_per_mille = 20;
     rob.commit_per_mille = 700;
@@ -1815,6 +1842,7 @@ module sheave_ren_tb;
   task automatic finish_run();
     $display("FIGURE latency_cycles %0d", max_latency);
     $display("bench: %0d groups measured for latency, the largest in cycle %0d", latency_groups, max_latency_cycle);
+    $display("bench: fresh registers handed out up to p%0d", model.highest_fresh);
     if (failures > 0) begin
       $display("bench: %0d checks failed", failures);
       $display("BENCH FAIL");
