@@ -12,3 +12,6 @@ DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DHLx* DLLx*
 
 # Clock gate for enables that synthesis finds
 CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
+
+# Equivalence of a netlist with the RTL
+EQUIVALENCE = tools/eqcheck.sh
