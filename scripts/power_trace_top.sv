@@ -1,0 +1,27 @@
+// Activity trace of the bench's steady window
+
+module power_trace_top;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  sheave_ren_tb bench ();
+
+  string dump_file = "activity.vcd";
+
+  // Dump the unit's nets over the steady window, then end the run
+  initial begin
+    void'($value$plusargs("dump_file=%s", dump_file));
+    wait (bench.window_open == 1'b1);
+    $dumpfile(dump_file);
+    $dumpvars(0, bench.dut);
+    $display("power_trace: window opens at %0d ns, dumping to %s", $rtoi($realtime), dump_file);
+    wait (bench.window_open == 1'b0);
+    $dumpflush;
+    $display("power_trace: window closes at %0d ns, %0d checks failed", $rtoi($realtime),
+             sheave_ren_model_pkg::failures);
+    $display("POWER_TRACE %s %0d", (sheave_ren_model_pkg::failures == 0) ? "DONE" : "FAILED", $rtoi($realtime));
+    $finish;
+  end
+
+endmodule
