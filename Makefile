@@ -142,3 +142,89 @@ check-case:
 	@grep -E "^(PASS|FAIL|NOTE)" $(RUN)/logs/check_case.log
 	@grep -qE "^[0-9]+ passed, [1-9][0-9]* failed" $(RUN)/logs/check_case.log || { echo "the floorplan check did not run to its end"; exit 1; }
 	@echo "the floorplan check failed the bad floorplan, as it must"
+
+# The project's own checks, each ending in a CHECK line
+OWN := build/own
+OWN_CHECKS := power_ratio utilization slvt_share clock_slew scan_shift reset_x
+OWN_OPENROAD := openroad -no_init -no_splash -threads 1 -exit
+OWN_SIMULATOR := tools/own_sim.sh
+OWN_CELLS := $(OWN)/cells/kit_cells.v
+OWN_MACROS := --macro rtl/macros/fakeram_32x46.sv --macro rtl/macros/fakeram7_64x28.sv
+OWN_MODES := --mode func=constraints/sheave_ren_func.sdc --mode shift=constraints/sheave_ren_shift.sdc
+.PHONY: signoff own-checks own-cases $(addprefix own-,$(OWN_CHECKS)) $(addprefix case-,$(OWN_CHECKS))
+
+# Read the final layout with extracted parasitics once it exists, else the placed one with estimates
+own_final = $(wildcard $(RUN)/final.def)
+OWN_DEF = $(or $(own_final),$(RUN)/placed.def)
+OWN_SPEF = $(if $(own_final),$(or $(wildcard $(RUN)/final.spef),$(OWN)/final.spef))
+OWN_NETLIST = $(if $(own_final),--netlist $(RUN)/final.v)
+
+signoff: signoff-inputs
+	@status=0; signoff run signoff/sheave_ren.toml -j 4 || status=1; \
+	  $(MAKE) --no-print-directory own-checks || status=1; exit $$status
+
+own-checks:
+	@failed=0; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory own-$$check || failed=$$((failed + 1)); done; \
+	  echo "own-checks: $$(($(words $(OWN_CHECKS)) - failed)) passed, $$failed failed"; [ $$failed -eq 0 ]
+
+$(OWN_CELLS): scripts/cell_models.py
+	python3 scripts/cell_models.py --platform $(PLATFORM_DIR) --output $@
+
+$(OWN)/final.spef: $(RUN)/final.def scripts/extract.tcl
+	@scripts/run_check.sh extract $(OWN)/logs/extract.log env CHECK_DEF=$< CHECK_SPEF=$@ $(OWN_OPENROAD) scripts/extract.tcl
+
+own-power_ratio: $(OWN_CELLS) $(OWN_SPEF)
+	@scripts/run_check.sh power_ratio $(OWN)/logs/power_ratio.log python3 scripts/power_ratio.py --def $(OWN_DEF) $(OWN_NETLIST) \
+	  $(if $(OWN_SPEF),--spef $(OWN_SPEF)) --sdc constraints/sheave_ren_func.sdc --cells $(OWN_CELLS) $(OWN_MACROS) \
+	  --bench tb/bench.f --simulator $(OWN_SIMULATOR) --openroad "$(OWN_OPENROAD)" --work $(OWN)/power
+
+own-utilization:
+	@scripts/run_check.sh utilization $(OWN)/logs/utilization.log env CHECK_DEF=$(OWN_DEF) $(OWN_OPENROAD) scripts/utilization.tcl
+
+own-slvt_share:
+	@scripts/run_check.sh slvt_share $(OWN)/logs/slvt_share.log env CHECK_DEF=$(OWN_DEF) $(OWN_OPENROAD) scripts/slvt_share.tcl
+
+own-clock_slew: $(OWN_SPEF)
+	@scripts/run_check.sh clock_slew $(OWN)/logs/clock_slew.log python3 scripts/clock_slew.py --def $(OWN_DEF) \
+	  $(if $(OWN_SPEF),--spef $(OWN_SPEF)) $(OWN_MODES) --limit-sdc constraints/sheave_ren_common.sdc \
+	  --openroad "$(OWN_OPENROAD)" --work $(OWN)/clock_slew
+
+own-scan_shift: $(OWN_CELLS)
+	@scripts/run_check.sh scan_shift $(OWN)/logs/scan_shift.log python3 scripts/scan_shift.py --netlist $(RUN)/final.v \
+	  --chains $(RUN)/chains.txt --cells $(OWN_CELLS) $(OWN_MACROS) --simulator $(OWN_SIMULATOR) --work $(OWN)/scan_shift
+
+own-reset_x: $(OWN_CELLS)
+	@scripts/run_check.sh reset_x $(OWN)/logs/reset_x.log python3 scripts/reset_x.py --netlist $(RUN)/synth.v \
+	  --cells $(OWN_CELLS) $(OWN_MACROS) --simulator $(OWN_SIMULATOR) --work $(OWN)/reset_x
+
+# Each own check must fail its bad case in tests/cases, for the right reason
+own-cases:
+	@failed=0; for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory case-$$check || failed=$$((failed + 1)); done; \
+	  echo "own-cases: $$(($(words $(OWN_CHECKS)) - failed)) passed, $$failed failed"; [ $$failed -eq 0 ]
+
+case-power_ratio:
+	@scripts/run_case.sh power_ratio $(OWN)/cases/power_ratio.log "idle/full over 15%" \
+	  python3 scripts/power_ratio.py --reports tests/cases/power_ratio_ungated
+
+case-utilization:
+	@scripts/run_case.sh utilization $(OWN)/cases/utilization.log "more than 1 point from 56%" \
+	  env CHECK_DEF=tests/cases/utilization_sparse.def $(OWN_OPENROAD) scripts/utilization.tcl
+
+case-slvt_share:
+	@scripts/run_case.sh slvt_share $(OWN)/cases/slvt_share.log "over 25%" \
+	  env CHECK_DEF=tests/cases/slvt_heavy.def $(OWN_OPENROAD) scripts/slvt_share.tcl
+
+case-clock_slew:
+	@scripts/run_case.sh clock_slew $(OWN)/cases/clock_slew.log "over 100 ps at SS" \
+	  python3 scripts/clock_slew.py --def tests/cases/clock_slew_weak_driver.def --mode case=tests/cases/clock_slew_weak_driver.sdc \
+	  --limit-sdc tests/cases/clock_slew_weak_driver.sdc --openroad "$(OWN_OPENROAD)" --work $(OWN)/cases/clock_slew
+
+case-scan_shift: $(OWN_CELLS)
+	@scripts/run_case.sh scan_shift $(OWN)/cases/scan_shift.log "chain 0 flops out of order" \
+	  python3 scripts/scan_shift.py --netlist tests/cases/scan_shift_swapped.v --chains tests/cases/scan_shift_swapped.txt \
+	  --cells $(OWN_CELLS) --simulator $(OWN_SIMULATOR) --work $(OWN)/cases/scan_shift
+
+case-reset_x: $(OWN_CELLS)
+	@scripts/run_case.sh reset_x $(OWN)/cases/reset_x.log "unknown after both resets acted" \
+	  python3 scripts/reset_x.py --netlist tests/cases/reset_x_unreset_error.sv --cells $(OWN_CELLS) \
+	  --simulator $(OWN_SIMULATOR) --work $(OWN)/cases/reset_x

@@ -21,7 +21,7 @@ def parse_arguments():
     parser = argparse.ArgumentParser(description="idle and half-load standard-cell power over full load")
     parser.add_argument("--reports", help="judge these power reports (RUN.txt) alone, without simulating")
     parser.add_argument("--def", dest="def_file", help="layout whose parasitics are used")
-    parser.add_argument("--netlist", help="netlist of that layout")
+    parser.add_argument("--netlist", help="netlist of that layout; without it, it is written from the layout")
     parser.add_argument("--spef", default="", help="extracted parasitics; without them placement estimates are used")
     parser.add_argument("--sdc", help="functional constraints")
     parser.add_argument("--cells", help="kit cell models")
@@ -79,14 +79,21 @@ def body():
         reports = pathlib.Path(args.reports)
         check.progress(f"judging the power reports in {reports}")
     else:
-        for option in ("def_file", "netlist", "sdc", "cells", "bench", "simulator", "openroad", "work"):
+        for option in ("def_file", "sdc", "cells", "bench", "simulator", "openroad", "work"):
             if not getattr(args, option):
                 check.fail("-", f"--{option.replace('_file', '')} is needed to simulate")
-        sources = [check.need_file(path) for path in [args.cells, *args.macro, args.netlist]]
         check.need_file(args.def_file)
-        bench = [check.need_file(line.strip()) for line in check.need_file(args.bench).read_text().splitlines() if line.strip()]
         reports = pathlib.Path(args.work)
         reports.mkdir(parents=True, exist_ok=True)
+
+        # Write the layout's netlist where none is given
+        if not args.netlist:
+            args.netlist = str(reports / "layout.v")
+            check.progress(f"writing the netlist of {args.def_file} to {args.netlist}")
+            check.run(args.openroad.split() + [str(SCRIPTS / "write_netlist.tcl")], reports / "write_netlist.log",
+                      env={"CHECK_DEF": args.def_file, "CHECK_NETLIST": args.netlist})
+        sources = [check.need_file(path) for path in [args.cells, *args.macro, args.netlist]]
+        bench = [check.need_file(line.strip()) for line in check.need_file(args.bench).read_text().splitlines() if line.strip()]
         file_list = reports / "files.f"
         file_list.write_text("\n".join(str(path) for path in [*sources, *bench, SCRIPTS / "power_trace_top.sv"]) + "\n")
         check.progress(f"netlist {args.netlist}, layout {args.def_file}, "
