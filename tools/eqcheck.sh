@@ -60,6 +60,8 @@ echo "eqcheck: proving $netlist equal to the RTL, within $budget s"
 status=0
 (cd "$work" && eqcheck --config "$folder/job.yaml" > "$folder/eqcheck.out" 2>&1) || status=$?
 grep -h "Verdict:" "$proof/eqcheck.out" | sed 's/^.*\] //' || echo "eqcheck: no verdict in $proof/eqcheck.out"
+differing=$(sed -n 's/^.*Found difference for PO: \([^ ]*\).*$/\1/p' "$proof/eqcheck.out" | sort -u | tr '\n' ' ')
+[ -z "$differing" ] || echo "eqcheck: outputs that differ: $differing"
 if [ "$status" -ne 0 ]; then
     echo "eqcheck: exit $status, not a proof"
     tail -5 "$proof/eqcheck.out"

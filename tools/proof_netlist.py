@@ -5,6 +5,7 @@ import re
 import sys
 
 SCAN_FLOP = re.compile(r"^\s*SDFH\w+\s+(\\\S+|\S+)\s*\(", re.S)
+PHYSICAL_CELL = re.compile(r"^\s*(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_\w+\s")
 
 
 def main():
@@ -38,12 +39,16 @@ def main():
         if SCAN_FLOP.match(statement) and ".SI(" not in statement:
             statements[index] = statement.rstrip()[:-1] + f",\n    .SI({scan_source}))"
             fed += 1
-    text = ";\n".join(statements)
+
+    # Leave out taps, fill and decaps, which have no function
+    kept_statements = [statement for statement in statements if not PHYSICAL_CELL.match(statement)]
+    dropped = len(statements) - len(kept_statements)
+    text = ";\n".join(kept_statements)
 
     with open(target, "w") as handle:
         handle.write(text)
     print(f"proof_netlist: wrote {target} without {', '.join(outputs)}; "
-          f"{fed} open scan inputs fed from {scan_source.strip()}")
+          f"{fed} open scan inputs fed from {scan_source}; {dropped} taps, fill and decaps left out")
 
 
 if __name__ == "__main__":
