@@ -143,6 +143,57 @@ check-case:
 	@grep -qE "^[0-9]+ passed, [1-9][0-9]* failed" $(RUN)/logs/check_case.log || { echo "the floorplan check did not run to its end"; exit 1; }
 	@echo "the floorplan check failed the bad floorplan, as it must"
 
+.PHONY: flow-checks flow-checks-case eqcheck eqcheck-case early
+
+# The last stage built, which the flow checks and the equivalence check judge
+LAST_STAGE = $(lastword placed $(foreach stage,stitched cts global_route routed final,$(if $(wildcard $(RUN)/$(stage).odb),$(stage))))
+
+# Netlist of a saved stage; the final stage writes its own
+$(patsubst %,$(RUN)/%.v,placed stitched cts global_route routed): $(RUN)/%.v: $(RUN)/%.odb flow/write_netlist.tcl
+	STAGE=$* $(LAYOUT) -log $(RUN)/logs/$*_netlist.log flow/write_netlist.tcl > /dev/null 2>&1 || { tail -20 $(RUN)/logs/$*_netlist.log; exit 1; }
+$(RUN)/final.v: $(RUN)/final.odb ;
+
+# Flow checks of the last stage: constraints, macros, supplies, routing and slack, unless pending
+flow-checks: private THREADS = 4
+flow-checks: $(RUN)/$(LAST_STAGE).odb
+	@CHECK_STAGE=$(LAST_STAGE) $(LAYOUT) -log $(RUN)/logs/flow_checks.log flow/check_flow.tcl > /dev/null 2>&1; status=$$?; \
+	  grep -E "^(stage:|PASS|FAIL|PENDING|NOTE)|passed," $(RUN)/logs/flow_checks.log; \
+	  grep -qE "^[0-9]+ passed, [0-9]+ failed" $(RUN)/logs/flow_checks.log || { tail -20 $(RUN)/logs/flow_checks.log; echo "the flow checks did not run to their end"; exit 1; }; \
+	  exit $$status
+
+# The flow checks must fail on a broken copy of the placed design, each item for its own reason
+flow-checks-case: private THREADS = 4
+flow-checks-case: $(RUN)/placed.odb
+	@$(LAYOUT) -log $(RUN)/logs/flow_case_break.log tests/cases/flow_bad/break.tcl > /dev/null 2>&1 || { tail -20 $(RUN)/logs/flow_case_break.log; exit 1; }
+	@if CHECK_STAGE=placed CHECK_DB=$(RUN)/flow_bad.odb CHECK_SDC_DIR=tests/cases/flow_bad CHECK_PENDING=tests/cases/flow_bad/pending \
+	  $(LAYOUT) -log $(RUN)/logs/flow_case.log flow/check_flow.tcl > /dev/null 2>&1; then echo "the flow checks passed a broken design"; exit 1; fi
+	@grep -E "^(stage:|FAIL|PENDING)|passed," $(RUN)/logs/flow_case.log
+	@grep -qE "^[0-9]+ passed, [1-9][0-9]* failed" $(RUN)/logs/flow_case.log || { echo "the flow checks did not run to their end"; exit 1; }
+	@missing=0; while read -r line; do grep -qE "^$$line" $(RUN)/logs/flow_case.log || { echo "missing: $$line"; missing=1; }; done < tests/cases/flow_bad/expected; \
+	  grep -q "srcs: net:dsp_credit net:VDD" $(RUN)/reports/flow_bad_drc.rpt || { echo "missing: the short of dsp_credit to VDD in the DRC report"; missing=1; }; \
+	  [ $$missing -eq 0 ] || exit 1
+	@echo "the flow checks failed the broken design for each of its faults, as they must"
+
+# Equivalence of the last netlist with the RTL
+eqcheck: $(RUN)/synth.v $(RUN)/$(LAST_STAGE).v
+	@$(EQUIVALENCE) $(RUN)/$(LAST_STAGE).v
+
+# The equivalence check must find the inverted dsp_valid of a changed netlist
+eqcheck-case: $(RUN)/synth.v $(RUN)/placed.v
+	@python3 tests/cases/netlist_bad.py $(RUN)/placed.v $(RUN)/netlist_bad.v
+	@if $(EQUIVALENCE) $(RUN)/netlist_bad.v equivalence_case > $(RUN)/logs/equivalence_case.log 2>&1; then \
+	  cat $(RUN)/logs/equivalence_case.log; echo "the equivalence check passed a changed netlist"; exit 1; fi
+	@cat $(RUN)/logs/equivalence_case.log
+	@grep -qE "outputs that differ: .*\bdsp_valid\b" $(RUN)/logs/equivalence_case.log || { echo "the equivalence check failed, but not on dsp_valid"; exit 1; }
+	@echo "the equivalence check found the inverted dsp_valid, as it must"
+
+# Sign-off's early checks of the placed design, whose best verdict is PARTIAL
+early: $(RUN)/placed.odb
+	@mkdir -p build/signoff
+	signoff run signoff/sheave_ren.toml --early $(RUN)/placed.def -j 4 --out build/signoff/early > $(RUN)/logs/early.log 2>&1; \
+	  status=$$?; cat $(RUN)/logs/early.log; \
+	  [ $$status -eq 0 ] && tail -1 $(RUN)/logs/early.log | grep -q "^SIGNOFF PARTIAL"
+
 # The project's own checks, each ending in a CHECK line
 OWN := build/own
 OWN_CHECKS := power_ratio utilization slvt_share clock_slew scan_shift reset_x

@@ -1,0 +1,3 @@
+# Scan shift constraints for the flow checks, as committed
+
+source [file join [file dirname [info script]] ../../../constraints/sheave_ren_shift.sdc]
