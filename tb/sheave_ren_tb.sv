@@ -21,6 +21,7 @@ module sheave_ren_tb;
   localparam int LATENCY_GOAL = 6;
   localparam int REG_TIMEOUT = 400;
   localparam int BIST_TIMEOUT = 4000;
+  localparam int MARCH_ACCESSES = 10 * 64;
   localparam real WATCHDOG_US = 120.0;
 
   localparam logic [9:0] ADDR_CONTROL = 10'h000;
@@ -170,6 +171,9 @@ module sheave_ren_tb;
   int stalls_after_reset = 0;
   int accepted_groups = 0;
   int last_shown_cycle = 0;
+  int last_group_end_cycle = 0;
+  int ready_fall_cycle = 0;
+  bit ready_before = 0;
 
   int trace_from = -1;
   int trace_to = -1;
@@ -192,6 +196,7 @@ module sheave_ren_tb;
   logic reg_err_held = 1'b0;
   logic reg_ack_before = 1'b0;
   int reg_transfer_cycles = 0;
+  int reg_hold_cycles = 0;
 
   // Clocks
   initial begin
@@ -439,6 +444,9 @@ module sheave_ren_tb;
     if ($isunknown(dec_ready) || $isunknown(dsp_valid))
       fail($sformatf("dec_ready %b or dsp_valid %b unknown", dec_ready, dsp_valid));
     ready = dec_ready === 1'b1;
+    if (ready_before && !ready)
+      ready_fall_cycle = cycle;
+    ready_before = ready;
 
     // Check dec_ready after reset
     if (!ready_seen) begin
@@ -508,8 +516,11 @@ module sheave_ren_tb;
     if (rob.redirect)
       model.redirect(rob.branch.serial, rob.branch.lane);
     rob.apply_commits();
-    foreach (rob.committed[i])
+    foreach (rob.committed[i]) begin
       model.commit(rob.committed[i]);
+      if (rob.committed[i].group_end)
+        last_group_end_cycle = cycle;
+    end
     rob.apply_redirect();
     foreach (rob.cancelled[i])
       model.cancel(rob.cancelled[i]);
@@ -619,10 +630,23 @@ module sheave_ren_tb;
     rdata = reg_rdata;
     err = reg_err;
     reg_transfer_cycles = cycle - start_cycle;
-    reg_req = 1'b0;
     reg_write = 1'(random.below(2));
     reg_addr = 10'(random.bits32());
     reg_wdata = random.bits32();
+
+    // Keep the request up for a while with another command on the port, as a slow master may
+    for (int held = 0; held < reg_hold_cycles; held++) begin
+      @(negedge reg_clk);
+      if (reg_rst_n !== 1'b1) begin
+        reg_req = 1'b0;
+        return;
+      end
+      if (reg_ack !== 1'b1) begin
+        fail("register port: reg_ack fell while reg_req was still high");
+        break;
+      end
+    end
+    reg_req = 1'b0;
 
     // Wait for the acknowledge to fall
     waited = 0;
@@ -1250,6 +1274,8 @@ module sheave_ren_tb;
 
   task automatic test_stall();
     int shown_before;
+    logic [31:0] data;
+    logic err;
     traffic(LANES_ALL, PROFILE_WORKLOAD);
     set_flowing();
     wait_cycles(100);
@@ -1270,6 +1296,31 @@ module sheave_ren_tb;
     dispatch.delay_max = 14;
     wait_cycles(1000);
     dispatch.delay_max = 1;
+
+    // One group waits alone in the unit for a credit
+    $display("bench: cycle %0d stall: one group waiting for a credit", cycle);
+    drain("before the credit wait");
+    dispatch.hold = 1;
+    for (int i = 0; i <= DISPATCH_BUFFER; i++) begin
+      build_start();
+      for (int lane = 0; lane < LANES; lane++)
+        build_lane(lane, decode.workload_op());
+      build_end();
+    end
+    run_program("credit wait");
+    wait_cycles(20);
+    if (pending.size() != 1 || dispatch.credits != 0)
+      fail($sformatf("%0d groups wait in the unit with %0d credits, expected one group and none", pending.size(),
+                     dispatch.credits));
+    reg_read(ADDR_STATUS, data, err);
+    if (err !== 1'b0 || data[4:3] !== 2'b00)
+      fail($sformatf("STATUS reads %h err %b with a group waiting for a credit, expected the pipeline busy", data, err));
+    read_expect(ADDR_INFLIGHT, 32'(DISPATCH_BUFFER + 1), "INFLIGHT");
+    read_error(ADDR_HISTORY, "HISTORY while a group waits for a credit");
+    dispatch.hold = 0;
+    traffic(LANES_ALL, PROFILE_WORKLOAD);
+    set_flowing();
+    wait_cycles(100);
 
     // Commit held until 32 groups are in flight
     $display("bench: cycle %0d stall: in-flight limit", cycle);
@@ -1330,6 +1381,7 @@ module sheave_ren_tb;
     bit done;
     int waited = 0;
     int released;
+    int march_start;
     logic [31:0] in_flight;
     int seen_accepted = accepted_groups;
     bist_pending = 1;
@@ -1402,7 +1454,18 @@ module sheave_ren_tb;
         break;
       end
     end
-    $display("bench: cycle %0d %s: BIST done %0d cycles after commits resumed", cycle, where, cycle - released);
+
+    // Check that the March visited every history row ten times, one access a cycle
+    march_start = ready_fall_cycle;
+    if (last_group_end_cycle > march_start)
+      march_start = last_group_end_cycle;
+    if (last_redirect_cycle > march_start)
+      march_start = last_redirect_cycle;
+    $display("bench: cycle %0d %s: BIST done %0d cycles after commits resumed, %0d after the unit emptied", cycle, where,
+             cycle - released, cycle - march_start);
+    if (cycle - march_start < MARCH_ACCESSES)
+      fail($sformatf("%s: decode held for %0d cycles after the unit emptied, less than the %0d accesses of March C-",
+                     where, cycle - march_start, MARCH_ACCESSES));
     if (bist_cycles == 0)
       bist_cycles = cycle - released;
     else if (repeat_request && cycle - released > bist_cycles + bist_cycles / 2)
@@ -1498,6 +1561,19 @@ module sheave_ren_tb;
     reg_read(ADDR_SPEC_MAP + 10'd4, data, err);
     if (err !== 1'b0 || data[20:12] >= PHYS_REGS)
       fail($sformatf("SPEC_MAP read while busy gives %h err %b", data, err));
+
+    // Requests held high long after the acknowledge, with other commands on the port
+    $display("bench: cycle %0d regport: requests held after the acknowledge", cycle);
+    reg_hold_cycles = 30;
+    for (int i = 0; i < 6; i++) begin
+      reg_read((i % 2) ? ADDR_STALLS : ADDR_GROUPS, data, err);
+      if (err !== 1'b0)
+        fail($sformatf("counter read with the request held ends with an error"));
+    end
+    read_expect(ADDR_ID, {16'h5245, 8'h00, 8'(LANES)}, "ID with the request held");
+    reg_hold_cycles = 0;
+    read_expect(ADDR_CONTROL, 32'd1, "CONTROL after the held requests");
+    read_expect(ADDR_GROUP_LIMIT, 32'd32, "GROUP_LIMIT after the held requests");
     drain("regport busy reads");
 
     // BIST started about one cycle after a group is accepted
