@@ -143,7 +143,7 @@ check-case:
 	@grep -qE "^[0-9]+ passed, [1-9][0-9]* failed" $(RUN)/logs/check_case.log || { echo "the floorplan check did not run to its end"; exit 1; }
 	@echo "the floorplan check failed the bad floorplan, as it must"
 
-.PHONY: flow-checks flow-checks-case eqcheck eqcheck-case early
+.PHONY: flow-checks flow-checks-case eqcheck equivalence-case early
 
 # The last stage built, which the flow checks and the equivalence check judge
 LAST_STAGE = $(lastword placed $(foreach stage,stitched cts global_route routed final,$(if $(wildcard $(RUN)/$(stage).odb),$(stage))))
@@ -179,7 +179,7 @@ eqcheck: $(RUN)/synth.v $(RUN)/$(LAST_STAGE).v
 	@$(EQUIVALENCE) $(RUN)/$(LAST_STAGE).v
 
 # The equivalence check must find the inverted dsp_valid of a changed netlist
-eqcheck-case: $(RUN)/synth.v $(RUN)/placed.v
+equivalence-case: $(RUN)/synth.v $(RUN)/placed.v
 	@python3 tests/cases/netlist_bad.py $(RUN)/placed.v $(RUN)/netlist_bad.v
 	@if $(EQUIVALENCE) $(RUN)/netlist_bad.v equivalence_case > $(RUN)/logs/equivalence_case.log 2>&1; then \
 	  cat $(RUN)/logs/equivalence_case.log; echo "the equivalence check passed a changed netlist"; exit 1; fi

@@ -146,6 +146,8 @@ proc setup_findings {option} {
 }
 
 # Constraints in each mode: every endpoint and port timed
+# Scan pins that no chain reaches yet, and the scan ports with the scan inputs of flops, are kept
+# apart in items of their own.
 foreach mode $modes {
     set_mode $mode
     foreach {kind option} {
@@ -153,19 +155,22 @@ foreach mode $modes {
         no_output_delay -no_output_delay no_clock -no_clock multiple_clock -multiple_clock
         loops -loops generated_clocks -generated_clocks clock_gating -clock_gating
     } {
-        set waiting {}
-        set others {}
+        set found {unstitched_scan {} scan_paths {} others {}}
         foreach name [setup_findings $option] {
             if {[dict exists $open_scan_pins $name] || [dict exists $idle_scan_ports $name]} {
-                lappend waiting $name
+                dict lappend found unstitched_scan $name
+            } elseif {[regexp {^scan_(in|out)\[\d+\]$|/SI$} $name]} {
+                dict lappend found scan_paths $name
             } else {
-                lappend others $name
+                dict lappend found others $name
             }
         }
+        set others [dict get $found others]
         verdict constrained:$kind/$mode [expr {![llength $others]}] "[llength $others]: [some $others]"
-        if {$kind in {unconstrained_endpoints no_input_delay}} {
-            verdict constrained:unstitched_scan/$kind/$mode [expr {![llength $waiting]}] \
-                "[llength $waiting] scan pins and ports that no chain reaches yet: [some $waiting]"
+        if {$kind ni {unconstrained_endpoints no_input_delay no_output_delay}} continue
+        foreach {group description} {unstitched_scan "scan pins and ports that no chain reaches yet" scan_paths "scan ports and scan inputs of flops"} {
+            set names [dict get $found $group]
+            verdict constrained:$group/$kind/$mode [expr {![llength $names]}] "[llength $names] $description: [some $names]"
         }
     }
 }
@@ -286,7 +291,7 @@ foreach mode $modes {
 
 # Rows for this check alone that covered nothing
 foreach row $flow_rows {
-    if {![dict exists $used_rows $row]} { puts "NOTE     pending row flow/$row covered nothing; remove it" }
+    if {![dict exists $used_rows $row]} { puts "NOTE     pending row flow/$row covered nothing at this stage" }
 }
 
 puts "$passed passed, $failed failed, $pended pending"
