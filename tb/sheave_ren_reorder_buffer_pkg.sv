@@ -34,6 +34,7 @@ package sheave_ren_reorder_buffer_pkg;
     bit garbage;
     int exec_min;
     int exec_max;
+    int sync_delay;
 
     // Redirects drawn at random
     int redirect_per_mille;
@@ -68,6 +69,7 @@ package sheave_ren_reorder_buffer_pkg;
     int redirects_committing;
     int redirects_in_recovery;
     int redirects_at_limit;
+    int syncs_held;
 
     function new(int lanes, sheave_ren_random random);
       this.lanes = lanes;
@@ -80,6 +82,7 @@ package sheave_ren_reorder_buffer_pkg;
       garbage = 0;
       exec_min = 2;
       exec_max = 2;
+      sync_delay = 0;
       redirect_per_mille = 0;
       flush_per_mille = 0;
       request = BRANCH_NONE;
@@ -91,6 +94,7 @@ package sheave_ren_reorder_buffer_pkg;
       redirects_committing = 0;
       redirects_in_recovery = 0;
       redirects_at_limit = 0;
+      syncs_held = 0;
       reset();
     endfunction
 
@@ -122,12 +126,17 @@ package sheave_ren_reorder_buffer_pkg;
       end
     endfunction
 
-    // Dispatch took the group off its buffer
+    // Dispatch took the group off its buffer, and a sync may take longer to write its register
     function void issue(int serial, int cycle);
       int ready = cycle + random.range(exec_min, exec_max);
       foreach (ops[i])
-        if (ops[i].serial == serial)
+        if (ops[i].serial == serial) begin
           ops[i].ready_cycle = ready;
+          if (ops[i].kind == KIND_SYNC && sync_delay > 0) begin
+            ops[i].ready_cycle += sync_delay;
+            syncs_held++;
+          end
+        end
     endfunction
 
     function int index_of(int seq);

@@ -837,10 +837,12 @@ module sheave_ren_tb;
         break;
       end
     end
-    if (rob.groups() != limit)
+    if (rob.groups() != limit) begin
       fail($sformatf("%s: %0d groups in flight with commits held, expected the limit %0d", where, rob.groups(), limit));
-    else
+    end else begin
+      read_expect(ADDR_INFLIGHT, 32'(limit), "INFLIGHT at the limit");
       $display("bench: cycle %0d %s: renaming waits at %0d groups in flight", cycle, where, limit);
+    end
   endtask
 
   task automatic send_request(branch_request_t request, int lane, int group_position, string where);
@@ -1087,6 +1089,35 @@ module sheave_ren_tb;
     expect_flow = 0;
     drain("fold chains");
 
+    // Sync records held back while the fold's later consumers wait behind them
+    $display("bench: cycle %0d fold: sync records held back", cycle);
+    rob.sync_delay = 40;
+    for (int i = 0; i < 12; i++) begin
+      int first = i % (LANES - 3);
+      program_offset(1, 2000);
+      build_start();
+      build_lane(first, decode.fold_op(2, 1, 100));
+      build_lane(first + 1, decode.alu_op(3, 2, 1));
+      build_lane(first + 2, decode.load_op(1, 2));
+      build_lane(first + 3, decode.fold_op(4, 2, -8));
+      build_fill(0, stack);
+      build_end();
+      for (int k = 0; k < 3; k++) begin
+        build_start();
+        for (int lane = 0; lane < LANES; lane++)
+          build_lane(lane, (lane % 2) ? decode.alu_op(decode.random.range(12, 20), 2, 4)
+                                      : decode.fold_op(decode.random.range(5, 11), (lane % 4) ? 4 : 2, 16));
+        build_end();
+      end
+    end
+    run_program("held syncs");
+    drain("held syncs");
+    check_maps("held syncs");
+    rob.sync_delay = 0;
+    $display("bench: cycle %0d fold: %0d sync records held back", cycle, rob.syncs_held);
+    if (rob.syncs_held == 0)
+      fail("no sync record was held back");
+
     // Fold chains at random, with commits held back lane by lane
     $display("bench: cycle %0d fold: random chains", cycle);
     traffic(LANES_ALL, PROFILE_FOLD);
@@ -1110,6 +1141,8 @@ module sheave_ren_tb;
   endtask
 
   task automatic test_redirect();
+    int redirects_before;
+    int flushes_before;
     traffic(LANES_ALL, PROFILE_MIXED);
     set_flowing();
     rob.width = 6;
@@ -1179,6 +1212,31 @@ module sheave_ren_tb;
       wait_cycles(30);
     end
 
+    // Forty redirects in a row without a flush, each group ending on its branch lane
+    $display("bench: cycle %0d redirect: forty in a row without a flush", cycle);
+    redirects_before = rob.redirects;
+    flushes_before = rob.flushes;
+    for (int i = 0; i < 40; i++) begin
+      wait_cycles(4 + decode.random.below(12));
+      if (i % 3 == 2)
+        send_request(BRANCH_GROUP, -1, 0, "redirect in a row at the oldest group");
+      else
+        send_request(BRANCH_LANE, decode.random.below(LANES), 0, "redirect in a row");
+    end
+    if (rob.redirects - redirects_before != 40 || rob.flushes != flushes_before)
+      fail($sformatf("%0d redirects and %0d flushes sent in the row, expected 40 and none", rob.redirects - redirects_before,
+                     rob.flushes - flushes_before));
+    drain("forty redirects");
+    traffic(LANES_ALL, PROFILE_MIXED);
+    set_flowing();
+    fill_to_limit(MAX_IN_FLIGHT, "full limit after forty redirects");
+    rob.hold = 0;
+    rob.width = 6;
+    rob.commit_per_mille = 600;
+    rob.exec_min = 2;
+    rob.exec_max = 8;
+    dispatch.delay_max = 3;
+
     // Redirects and flushes at random
     $display("bench: cycle %0d redirect: at random", cycle);
     traffic(LANES_ANY, PROFILE_MIXED);
@@ -1196,6 +1254,7 @@ module sheave_ren_tb;
   endtask
 
   task automatic test_flush();
+    int sync_flushes = 0;
     traffic(LANES_ALL, PROFILE_MIXED);
     set_flowing();
     rob.exec_min = 1;
@@ -1232,6 +1291,29 @@ module sheave_ren_tb;
       wait_cycles(i / 2);
       send_request(BRANCH_FLUSH, 0, 0, "second flush");
     end
+
+    // Flush while a sync record waits at the head of the reorder buffer
+    $display("bench: cycle %0d flush: while a sync record waits", cycle);
+    traffic(LANES_ALL, PROFILE_FOLD);
+    rob.sync_delay = 30;
+    for (int i = 0; i < 10; i++) begin
+      int waited = 0;
+      while (!(rob.ops.size() > 0 && rob.ops[0].kind == KIND_SYNC && rob.ops[0].ready_cycle != NOT_ISSUED &&
+               rob.ops[0].ready_cycle > cycle + 1)) begin
+        @(stepped);
+        if (++waited > 2000) begin
+          fail("no sync record waits at the head of the reorder buffer");
+          break;
+        end
+      end
+      send_request(BRANCH_FLUSH, 0, 0, "flush with a sync record waiting");
+      sync_flushes += int'(waited <= 2000);
+      wait_cycles(10 + decode.random.below(20));
+    end
+    rob.sync_delay = 0;
+    drain("flush with a sync record waiting");
+    check_maps("flush with a sync record waiting");
+    $display("bench: cycle %0d flush: %0d flushes with a sync record waiting", cycle, sync_flushes);
 
     // Flush at the in-flight limit with every lane taking a register, so that the high free-list groups are in use
     $display("bench: cycle %0d flush: every lane allocating at the in-flight limit", cycle);
@@ -1337,6 +1419,10 @@ module sheave_ren_tb;
     set_group_limit(1);
     wait_cycles(300);
     fill_to_limit(1, "limit 1");
+    rob.hold = 0;
+    set_group_limit(MAX_IN_FLIGHT - 1);
+    wait_cycles(60);
+    fill_to_limit(MAX_IN_FLIGHT - 1, "limit 31");
     rob.hold = 0;
     set_group_limit(32);
     wait_cycles(60);
