@@ -1,6 +1,7 @@
 #!/bin/bash
-# Simulator of the own checks: four states, kit cell models without timing
-# Usage: tools/own_sim.sh TOP FILE_LIST [PLUSARGS...]
+# Four-state simulation for the own checks
+
+# Run the kit's cell models without their timing, since no delays are annotated
 set -u
 top=$1
 file_list=$2
