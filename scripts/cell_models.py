@@ -41,6 +41,7 @@ def main():
         sys.exit("cell_models: no primitive or module found in the kit's models")
 
     # Write one copy of each module per threshold
+    # The kit ships Verilog for RVT cells only, and the LVT and SLVT cells of the same name have the same function.
     lines = ["`timescale 1ns/10ps", ""]
     lines += list(primitives.values())
     for base, text in modules.items():

@@ -45,7 +45,7 @@ proc read_layout {def_file {corner TT}} {
     progress "read $def_file with the $corner libraries"
 }
 
-# Physical-only cells: fill, decap and taps
+# Tell fill, decap and taps from cells
 proc physical_only {master} {
     return [expr {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]}]
 }

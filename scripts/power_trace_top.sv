@@ -9,7 +9,9 @@ module power_trace_top;
 
   string dump_file = "activity.vcd";
 
-  // Dump the unit's nets over the steady window, then end the run
+  // Dump every pin of the unit over the steady window
+  // The run ends when the window closes, so that the dump holds the window alone. The bench's own
+  // checks up to then are counted; sign-off's gate-level runs cover the rest of the bench.
   initial begin
     void'($value$plusargs("dump_file=%s", dump_file));
     wait (bench.window_open == 1'b1);

@@ -1,6 +1,5 @@
 #!/bin/bash
 # Run an own check on its bad case, which it must fail for the stated reason
-# Usage: scripts/run_case.sh NAME LOG REASON COMMAND...
 set -u
 name=$1
 log=$2

@@ -1,6 +1,5 @@
 #!/bin/bash
 # Run one own check with its log, and hold it to its verdict line
-# Usage: scripts/run_check.sh NAME LOG COMMAND...
 set -u -o pipefail
 name=$1
 log=$2
