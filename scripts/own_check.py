@@ -29,14 +29,17 @@ class Check:
             self.fail("-", f"missing {path}")
         return path
 
-    # Run a command with its output in a log; a non-zero exit fails the check
-    def run(self, command, log, env=None, allow_failure=False):
+    # Run a command with its output in a log; a non-zero exit or a time-out fails the check
+    def run(self, command, log, env=None, allow_failure=False, timeout=1200):
         log = pathlib.Path(log)
         log.parent.mkdir(parents=True, exist_ok=True)
         full_env = dict(os.environ)
         full_env.update(env or {})
         with open(log, "w") as output:
-            result = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT, env=full_env)
+            try:
+                result = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT, env=full_env, timeout=timeout)
+            except subprocess.TimeoutExpired:
+                self.fail("-", f"{pathlib.Path(command[0]).name} timed out after {timeout} s, see {log}")
         if result.returncode != 0 and not allow_failure:
             self.fail("-", f"{pathlib.Path(command[0]).name} exited with {result.returncode}, see {log}")
         return result.returncode

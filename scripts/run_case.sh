@@ -8,7 +8,7 @@ shift 3
 mkdir -p "$(dirname "$log")"
 echo "$name: bad case, log $log"
 
-"$@" > "$log" 2>&1
+timeout 600 "$@" > "$log" 2>&1
 status=$?
 grep -E "^($name: |CHECK $name )" "$log"
 verdict=$(grep -E "^CHECK $name " "$log" | tail -1)

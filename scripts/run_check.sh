@@ -7,8 +7,12 @@ shift 2
 mkdir -p "$(dirname "$log")"
 echo "$name: running, log $log"
 
-"$@" 2>&1 | tee "$log" | grep --line-buffered -E "^($name: |CHECK $name )"
+timeout 1500 "$@" 2>&1 | tee "$log" | grep --line-buffered -E "^($name: |CHECK $name )"
 status=${PIPESTATUS[0]}
+if [ "$status" -eq 124 ]; then
+    echo "CHECK $name FAIL - timed out after 1500 s"
+    exit 1
+fi
 
 # A check passes only with exit 0 and a last verdict of PASS
 verdict=$(grep -E "^CHECK $name (PASS|FAIL)( |$)" "$log" | tail -1)
