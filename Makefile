@@ -227,7 +227,7 @@ $(OWN)/final.spef: $(RUN)/final.def scripts/extract.tcl
 own-power_ratio: $(OWN_CELLS) $(OWN_SPEF)
 	@scripts/run_check.sh power_ratio $(OWN)/logs/power_ratio.log python3 scripts/power_ratio.py --def $(OWN_DEF) $(OWN_NETLIST) \
 	  $(if $(OWN_SPEF),--spef $(OWN_SPEF)) --sdc constraints/sheave_ren_func.sdc --cells $(OWN_CELLS) $(OWN_MACROS) \
-	  --bench tb/bench.f --simulator $(OWN_SIMULATOR) --openroad "$(OWN_OPENROAD)" --work $(OWN)/power
+	  --bench tb/bench.f --lanes $(LANES) --simulator $(OWN_SIMULATOR) --openroad "$(OWN_OPENROAD)" --work $(OWN)/power
 
 own-utilization:
 	@scripts/run_check.sh utilization $(OWN)/logs/utilization.log env CHECK_DEF=$(OWN_DEF) $(OWN_OPENROAD) scripts/utilization.tcl

@@ -14,6 +14,7 @@ check = Check("power_ratio")
 SCRIPTS = pathlib.Path(__file__).resolve().parent
 RUNS = ("workload", "half", "idle")
 LIMITS = {"idle": 15.0, "half": 60.0}
+HALF_OPS = 4.0
 CELL_GROUPS = ("Sequential", "Combinational", "Clock")
 
 
@@ -29,6 +30,7 @@ def parse_arguments():
     parser.add_argument("--bench", help="the bench's file list")
     parser.add_argument("--simulator", help="simulator command taking TOP FILE_LIST PLUSARGS")
     parser.add_argument("--openroad", help="OpenROAD command line, as one string")
+    parser.add_argument("--lanes", type=int, help="lanes of the design, the ops a cycle at full load")
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--work", help="folder for activity, reports and logs")
     return parser.parse_args()
@@ -59,7 +61,12 @@ def measure(run, args, work, file_list):
     trace = last_line(simulation_log, "POWER_TRACE ")
     if status != 0 or trace is None or not trace.startswith("POWER_TRACE DONE"):
         return run, f"the {run} simulation ended with exit {status} and {trace or 'no trace line'}, see {simulation_log}"
-    window = [line for line in simulation_log.read_text(errors="replace").splitlines() if line.startswith("power_trace: ")]
+    window = [f"power_ratio: {run}: {line.removeprefix('power_trace: ')}"
+              for line in simulation_log.read_text(errors="replace").splitlines() if line.startswith("power_trace: ")]
+    fields = trace.split()
+    if len(fields) != 5 or int(fields[4]) == 0:
+        return run, f"unparsed trace line of the {run} simulation: {trace}"
+    ops_per_cycle = int(fields[3]) / int(fields[4])
     power_log = work / f"{run}_power.log"
     env = {"POWER_RUN": run, "POWER_DEF": args.def_file, "POWER_SDC": args.sdc, "POWER_VCD": str(activity),
            "POWER_SPEF": args.spef, "POWER_SCOPE": "power_trace_top/bench/dut", "POWER_REPORT": str(work / f"{run}.txt")}
@@ -69,7 +76,7 @@ def measure(run, args, work, file_list):
         return run, f"the {run} power report failed: {verdict or f'exit {status}'}, see {power_log}"
     activity.unlink()
     notes = window + [line for line in power_log.read_text(errors="replace").splitlines() if line.startswith("power_ratio: ")]
-    return run, notes
+    return run, (ops_per_cycle, notes)
 
 
 def body():
@@ -79,7 +86,7 @@ def body():
         reports = pathlib.Path(args.reports)
         check.progress(f"judging the power reports in {reports}")
     else:
-        for option in ("def_file", "sdc", "cells", "bench", "simulator", "openroad", "work"):
+        for option in ("def_file", "sdc", "cells", "bench", "simulator", "openroad", "work", "lanes"):
             if not getattr(args, option):
                 check.fail("-", f"--{option.replace('_file', '')} is needed to simulate")
         check.need_file(args.def_file)
@@ -102,12 +109,21 @@ def body():
             estimated.append("parasitics estimated from placement")
 
         # Simulate and report each run
+        load = {}
         with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
             for run, outcome in pool.map(lambda run: measure(run, args, reports, file_list), RUNS):
                 if isinstance(outcome, str):
                     check.fail("-", outcome)
-                for line in outcome:
+                load[run], notes = outcome
+                for line in notes:
                     print(line, flush=True)
+
+        # Hold each run to the load that its limit names
+        expected = {"workload": float(args.lanes), "half": HALF_OPS, "idle": 0.0}
+        for run in RUNS:
+            check.progress(f"{run}: {load[run]:.2f} ops a cycle in the window, {expected[run]:.0f} expected")
+        wrong = [f"{run} runs {load[run]:.2f} ops a cycle, not {expected[run]:.0f}" for run in RUNS
+                 if abs(load[run] - expected[run]) > 0.1]
     estimated.append("typical-only SRAM models")
 
     # Judge the ratios of standard-cell power
@@ -123,6 +139,8 @@ def body():
     check.progress(f"the figures are estimates: {', '.join(estimated)}")
     figure = f"idle={ratios['idle']:.1f}%,half={ratios['half']:.1f}%"
     over = [f"{run}/full over {limit:.0f}%" for run, limit in LIMITS.items() if ratios[run] > limit]
+    if not args.reports:
+        over += wrong
     if over:
         check.fail(figure, ", ".join(over))
     return figure
