@@ -82,6 +82,13 @@ run_check clock_slew {
     if {$missed > 0} { check_fail - "the walk missed $missed pins that the timer counts as clock" }
     if {$::sinks == 0} { check_fail - "no register or macro clock pin found" }
 
+    # Every tree net must carry extracted parasitics
+    if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+        set bare [lmap pin [unannotated_drivers] { expr {[info exists ::tree_pins($pin)] ? $pin : [continue]} }]
+        if {[llength $bare] > 0} { check_fail - "[llength $bare] tree nets have no parasitics, such as the one from [lindex $bare 0]" }
+        progress "every tree net carries extracted parasitics"
+    }
+
     # Read the slew at every tree pin
     set worst 0.0
     set worst_pin ""

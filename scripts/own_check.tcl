@@ -45,6 +45,20 @@ proc read_layout {def_file {corner TT}} {
     progress "read $def_file with the $corner libraries"
 }
 
+# List the driver pins that the parasitics leave out
+proc unannotated_drivers {} {
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set text [sta::redirect_string_end]
+    if {![regexp {Found (\d+) unannotated drivers} $text -> count]} { error "unparsed parasitic annotation" }
+    set pins {}
+    foreach line [split $text \n] {
+        if {[regexp {^\s+(\S+)$} $line -> pin]} { lappend pins $pin }
+    }
+    if {[llength $pins] != $count} { error "the annotation report lists [llength $pins] of $count unannotated drivers" }
+    return $pins
+}
+
 # Tell fill, decap and taps from cells
 proc physical_only {master} {
     return [expr {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]}]

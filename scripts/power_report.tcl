@@ -16,7 +16,7 @@ run_check power_ratio {
     read_sdc $sdc_file
     if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {
         read_spef [input_file POWER_SPEF]
-        progress "$run: parasitics extracted, from $::env(POWER_SPEF)"
+        progress "$run: parasitics extracted, from $::env(POWER_SPEF), [llength [unannotated_drivers]] drivers without"
     } else {
         source $::platform_dir/setRC.tcl
         set_wire_rc -clock -layer $::clock_wire_layer
