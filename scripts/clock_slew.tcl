@@ -12,17 +12,15 @@ proc walk_clock_net {net} {
         set ::tree_pins([get_property $pin full_name]) $pin
         if {[get_property $pin direction] ne "input"} continue
         set cell [get_cells -of_objects $pin]
-        set master [get_property $cell ref_name]
-        if {[regexp {^ICG} $master]} {
-            set next [get_pins -of_objects $cell -filter "direction==output"]
-        } elseif {[llength [get_pins -of_objects $cell -filter "is_register_clock==1"]] > 0} {
+
+        # Stop at register and macro clock pins, and walk on through clock gates and every other cell
+        set gate [regexp {^ICG} [get_property $cell ref_name]]
+        if {!$gate && [llength [get_pins -of_objects $cell -filter "is_register_clock==1"]] > 0} {
             incr ::sinks
             if {![get_property $pin is_register_clock]} { lappend ::data_sinks [get_property $pin full_name] }
             continue
-        } else {
-            set next [get_pins -of_objects $cell -filter "direction==output"]
         }
-        foreach output $next {
+        foreach output [get_pins -of_objects $cell -filter "direction==output"] {
             set ::tree_pins([get_property $output full_name]) $output
             set output_net [get_nets -quiet -of_objects $output]
             if {[llength $output_net] == 1} { walk_clock_net $output_net }
