@@ -1541,7 +1541,7 @@ module sheave_ren_tb;
       end
     end
 
-    // Check that the March visited every history row ten times, one access a cycle
+    // Check that decode stayed held for the ten accesses that March C- makes to each of the 64 history rows
     march_start = ready_fall_cycle;
     if (last_group_end_cycle > march_start)
       march_start = last_group_end_cycle;
@@ -1654,7 +1654,7 @@ module sheave_ren_tb;
     for (int i = 0; i < 6; i++) begin
       reg_read((i % 2) ? ADDR_STALLS : ADDR_GROUPS, data, err);
       if (err !== 1'b0)
-        fail($sformatf("counter read with the request held ends with an error"));
+        fail("counter read with the request held ends with an error");
     end
     read_expect(ADDR_ID, {16'h5245, 8'h00, 8'(LANES)}, "ID with the request held");
     reg_hold_cycles = 0;
