@@ -53,7 +53,10 @@ proc net_driver {net} {
     error "net [$net getName] has no driver"
 }
 
-# Hang each SRAM on the nearest leaf of its own clock's tree, of the root's polarity
+# Give each SRAM a buffer of its own beside the nearest leaf buffer of its clock's tree
+# An SRAM's clock pin loads 25 fF, as much as a whole leaf of flops, so sharing a leaf with
+# flops slows that leaf's edges past the clock slew limit. The new buffer hangs on the same
+# net as the nearest leaf buffer, so the SRAM is clocked at the depth of the flops.
 set leaves_of {}
 dict for {inst net_name} $macro_clocks {
     if {![dict exists $leaves_of $net_name]} {
@@ -86,11 +89,21 @@ dict for {inst net_name} $macro_clocks {
         }
     }
     if {$nearest eq ""} { error "no leaf of $net_name for [$inst getName]" }
-    [$inst findITerm clk] connect $nearest
-    report_figure macro_clock_[string map {\\ {}} [$inst getName]] "[$nearest getName] [format %.1f [expr {double($best_distance) / $dbu}]] um"
+    set parent [[[net_driver $nearest] findITerm A] getNet]
+    set name [string map {\\ {} . _ [ _ ] _} [$inst getName]]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] clkbuf_macro_$name]
+    set net [odb::dbNet_create $block clknet_macro_$name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    [$inst findITerm clk] connect $net
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    report_figure macro_clock_$name "beside [[net_driver $nearest] getName], [format %.1f [expr {double($best_distance) / $dbu}]] um away"
 }
 
-# Even out the trees with the macros on them
+# Legalize the SRAMs' buffers and even out the trees with them
+detailed_placement
 estimate_parasitics -placement
 repair_clock_tree -max_skew $clock_max_skew -max_slew $clock_max_slew
 

@@ -20,6 +20,7 @@ write_verilog -remove_cells $filler_cells $run_dir/final.v
 # Time the extracted layout in both modes at both corners
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 report_scene_slack
+report_clock_pin_slew
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/final_paths.txt
 report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/final_hold_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.txt

@@ -43,6 +43,7 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 25
 set clock_max_slew 50
+set macro_clock_buffer BUFx8_ASAP7_75t_L
 set hold_margin 10
 set clock_ndr half
 

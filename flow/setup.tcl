@@ -102,3 +102,10 @@ proc report_scene_slack {} {
         report_figure hold_wns_${name}_ps [format %.1f [worst_slack -min -scene $name]]
     }
 }
+
+# Print the slowest edge at a register clock pin, over the corners
+proc report_clock_pin_slew {} {
+    set worst 0.0
+    foreach pin [all_registers -clock_pins] { set worst [expr {max($worst, [get_property $pin slew_max])}] }
+    report_figure clock_pin_slew_ps [format %.1f $worst]
+}
