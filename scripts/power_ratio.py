@@ -36,7 +36,7 @@ def parse_arguments():
     return parser.parse_args()
 
 
-# Standard-cell power of a report: every group but macros and pads, in mW
+# Read the groups of a power report in mW
 def cell_power(path):
     groups = {}
     for line in check.need_file(path).read_text().splitlines():
@@ -49,7 +49,7 @@ def cell_power(path):
     missing = [group for group in (*CELL_GROUPS, "Macro", "Total") if group not in groups]
     if missing:
         check.fail("-", f"{path}: no {', '.join(missing)} row in the power report")
-    return sum(groups[group] for group in CELL_GROUPS), groups["Macro"]
+    return groups
 
 
 # Simulate one run and write its power report
@@ -129,8 +129,10 @@ def body():
     # Judge the ratios of standard-cell power
     power = {}
     for run in RUNS:
-        power[run], macro = cell_power(reports / f"{run}.txt")
-        check.progress(f"{run}: standard cells {power[run]:.3f} mW, macros aside ({macro:.3f} mW)")
+        groups = cell_power(reports / f"{run}.txt")
+        power[run] = sum(groups[group] for group in CELL_GROUPS)
+        parts = ", ".join(f"{group.lower()} {groups[group]:.3f}" for group in CELL_GROUPS)
+        check.progress(f"{run}: standard cells {power[run]:.3f} mW ({parts}), macros aside ({groups['Macro']:.3f} mW)")
     if power["workload"] <= 0.0:
         check.fail("-", "no standard-cell power at full load")
     ratios = {run: 100.0 * power[run] / power["workload"] for run in LIMITS}
