@@ -7,7 +7,7 @@ package sheave_ren_decode_pkg;
 
   typedef enum int {
     LANES_ALL,
-    LANES_HALF,
+    LANES_FOUR,
     LANES_FIRST,
     LANES_COUNT,
     LANES_ANY
@@ -210,7 +210,7 @@ package sheave_ren_decode_pkg;
       int count;
       case (lane_mode)
         LANES_ALL: count = lanes;
-        LANES_HALF: count = lanes / 2;
+        LANES_FOUR: count = (lanes < 4) ? lanes : 4;
         LANES_FIRST: count = 1;
         LANES_COUNT: count = random.range(1, lanes);
         default: begin

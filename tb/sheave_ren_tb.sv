@@ -2034,7 +2034,7 @@ module sheave_ren_tb;
     start_unit();
     case (test_name)
       "workload": test_load(LANES_ALL, "workload");
-      "half": test_load(LANES_HALF, "half");
+      "half": test_load(LANES_FOUR, "half");
       "idle": test_idle();
       "fold": test_fold();
       "redirect": test_redirect();
