@@ -146,10 +146,10 @@ check-case:
 .PHONY: flow-checks flow-checks-case eqcheck equivalence-case early
 
 # The last stage built, which the flow checks and the equivalence check judge
-LAST_STAGE = $(lastword placed $(foreach stage,stitched cts global_route routed final,$(if $(wildcard $(RUN)/$(stage).odb),$(stage))))
+LAST_STAGE = $(lastword placed $(foreach stage,stitched cts global_route routed eco final,$(if $(wildcard $(RUN)/$(stage).odb),$(stage))))
 
 # Netlist of a saved stage; the final stage writes its own
-$(patsubst %,$(RUN)/%.v,placed stitched cts global_route routed): $(RUN)/%.v: $(RUN)/%.odb flow/write_netlist.tcl
+$(patsubst %,$(RUN)/%.v,placed stitched cts global_route routed eco): $(RUN)/%.v: $(RUN)/%.odb flow/write_netlist.tcl
 	STAGE=$* $(LAYOUT) -log $(RUN)/logs/$*_netlist.log flow/write_netlist.tcl > /dev/null 2>&1 || { tail -20 $(RUN)/logs/$*_netlist.log; exit 1; }
 $(RUN)/final.v: $(RUN)/final.odb ;
 
@@ -188,7 +188,7 @@ equivalence-case: $(RUN)/synth.v $(RUN)/placed.v
 	@echo "the equivalence check found the inverted dsp_valid, as it must"
 
 # Sign-off's early checks of the placed design, whose best verdict is PARTIAL
-early: $(RUN)/placed.odb
+early: $(RUN)/placed.odb $(MACRO_LIBS)
 	@mkdir -p build/signoff
 	signoff run signoff/sheave_ren.toml --early $(RUN)/placed.def -j 4 --out build/signoff/early > $(RUN)/logs/early.log 2>&1; \
 	  status=$$?; cat $(RUN)/logs/early.log; \
