@@ -7,8 +7,8 @@ set sdc_dir [expr {[info exists ::env(CHECK_SDC_DIR)] ? $::env(CHECK_SDC_DIR) : 
 set pending_file [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "signoff/pending"}]
 set modes {func shift}
 set corners {SS TT FF}
-set clock_tree_stages {cts global_route routed final}
-set routed_stages {routed final}
+set clock_tree_stages {cts global_route routed eco final}
+set routed_stages {routed eco final}
 
 # Read the pending list
 # A row's first word is its key. An item NAME:CHECK:ITEM of this check is pending under a row keyed
