@@ -73,12 +73,13 @@ $(RUN)/%.odb:
 
 # Scan chains, clock trees and routing, each stage restarting from the one before
 MODE_SDC := constraints/sheave_ren_common.sdc constraints/sheave_ren_func.sdc constraints/sheave_ren_shift.sdc
-.PHONY: stitch cts global_route route final gds
+.PHONY: stitch cts global_route route eco final gds
 
 stitch: $(RUN)/stitched.odb
 cts: $(RUN)/cts.odb
 global_route: $(RUN)/global_route.odb
 route: $(RUN)/routed.odb
+eco: $(RUN)/eco.odb
 final: $(RUN)/final.odb
 gds: $(RUN)/final.gds
 
@@ -94,19 +95,24 @@ $(RUN)/global_route.stamp: $(RUN)/cts.stamp FORCE
 $(RUN)/routed.stamp: $(RUN)/global_route.stamp FORCE
 	$(call stamp,$< $(FLOW_SCRIPTS) $(MODE_SDC) flow/detail_route.tcl,)
 
-$(RUN)/final.stamp: $(RUN)/routed.stamp FORCE
+$(RUN)/eco.stamp: $(RUN)/routed.stamp FORCE
+	$(call stamp,$< $(FLOW_SCRIPTS) $(MODE_SDC) flow/eco.tcl,)
+
+$(RUN)/final.stamp: $(RUN)/eco.stamp FORCE
 	$(call stamp,$< $(FLOW_SCRIPTS) $(MODE_SDC) flow/final.tcl,)
 
 $(RUN)/stitched.odb: $(RUN)/stitched.stamp | $(RUN)/placed.odb
 $(RUN)/cts.odb: $(RUN)/cts.stamp | $(RUN)/stitched.odb
 $(RUN)/global_route.odb: $(RUN)/global_route.stamp | $(RUN)/cts.odb
 $(RUN)/routed.odb: $(RUN)/routed.stamp | $(RUN)/global_route.odb
-$(RUN)/final.odb: $(RUN)/final.stamp | $(RUN)/routed.odb
+$(RUN)/eco.odb: $(RUN)/eco.stamp | $(RUN)/routed.odb
+$(RUN)/final.odb: $(RUN)/final.stamp | $(RUN)/eco.odb
 
 $(RUN)/stitched.odb: STAGE_SCRIPT = flow/scan_stitch.tcl
 $(RUN)/cts.odb: STAGE_SCRIPT = flow/cts.tcl
 $(RUN)/global_route.odb: STAGE_SCRIPT = flow/global_route.tcl
 $(RUN)/routed.odb: STAGE_SCRIPT = flow/detail_route.tcl
+$(RUN)/eco.odb: STAGE_SCRIPT = flow/eco.tcl
 $(RUN)/final.odb: STAGE_SCRIPT = flow/final.tcl
 
 # GDS of the final layout, merged with the kit's cells

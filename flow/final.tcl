@@ -4,7 +4,7 @@ source [file dirname [info script]]/setup.tcl
 
 # Time the built clock trees
 set clock_tree_built 1
-open_stage_scenes routed
+open_stage_scenes eco
 set block [ord::get_db_block]
 set reports $run_dir/reports
 

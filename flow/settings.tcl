@@ -53,3 +53,7 @@ set routing_adjustment 0.25
 
 # Final layout
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# Repair on the routed layout
+set eco_setup_margin 0
+set eco_hold_margin 10

@@ -1,0 +1,27 @@
+# Timing repair on the routed layout
+
+source [file dirname [info script]]/setup.tcl
+
+# Time the built clock trees
+set clock_tree_built 1
+open_stage_scenes routed
+set block [ord::get_db_block]
+set reports $run_dir/reports
+set_routing_layers -clock $clock_min_routing_layer-$max_routing_layer
+
+# Repair setup, hold and limits on extracted wires, routing again after each round
+repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
+    -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
+    -route_args [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer]
+
+# Count what the router left
+detailed_route -check_only -output_drc $reports/eco_check.rpt
+set check [open $reports/eco_check.rpt]
+report_figure router_violations [regexp -all {violation type} [read $check]]
+close $check
+
+# Slack on the extracted wires
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+report_scene_slack
+
+save_stage eco
