@@ -73,7 +73,7 @@ $(RUN)/%.odb:
 
 # Scan chains, clock trees and routing, each stage restarting from the one before
 MODE_SDC := constraints/sheave_ren_common.sdc constraints/sheave_ren_func.sdc constraints/sheave_ren_shift.sdc
-.PHONY: stitch cts global_route route eco final gds
+.PHONY: stitch cts global_route route eco final gds final-picture
 
 stitch: $(RUN)/stitched.odb
 cts: $(RUN)/cts.odb
@@ -114,6 +114,11 @@ $(RUN)/global_route.odb: STAGE_SCRIPT = flow/global_route.tcl
 $(RUN)/routed.odb: STAGE_SCRIPT = flow/detail_route.tcl
 $(RUN)/eco.odb: STAGE_SCRIPT = flow/eco.tcl
 $(RUN)/final.odb: STAGE_SCRIPT = flow/final.tcl
+
+# Picture of the final layout
+final-picture: $(RUN)/reports/final.png
+$(RUN)/reports/final.png: $(RUN)/final.odb flow/picture.tcl
+	STAGE=final $(VIEWER) flow/picture.tcl > $(RUN)/logs/final_picture.log 2>&1 || { tail -20 $(RUN)/logs/final_picture.log; exit 1; }
 
 # GDS of the final layout, merged with the kit's cells
 $(RUN)/final.gds: $(RUN)/final.odb flow/merge_gds.py
