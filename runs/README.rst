@@ -4,8 +4,11 @@ Sheave-REN runs
 Each row is one run of the flow on the RTL of the named commit. The stage is
 the last one reached. Slack is at SS 0.63 V 100 C in ``func``, with scan
 flops, clock gates, 5% derate and 27 ps setup uncertainty, and ideal clocks
-before the clock tree. Cells are as placed, without taps and macros. A record
-of each run that decided something follows the table.
+before the clock tree. From the final stage on, WNS and hold are sign-off's,
+the worst over both modes at SS, TT and FF on extracted wires. Overflow is the
+global router's count of tracks over its adjusted capacity. Cells are as
+placed, without fill, taps and macros. A record of each run that decided
+something follows the table.
 
 .. list-table::
    :header-rows: 1
@@ -76,9 +79,44 @@ of each run that decided something follows the table.
      - not routed
      - 81,192
      - 114.2 x 171.2
+   * - first-route
+     - a2da8f7
+     - 6
+     - final
+     - +29.2
+     - 0
+     - +6.5
+     - 3,120 (none short of tracks)
+     - 0
+     - 86,566
+     - 114.2 x 171.2
+   * - sram-clock
+     - 8872f4b
+     - 6
+     - final
+     - +25.6
+     - 0
+     - +8.8
+     - 3,181 (none short of tracks)
+     - 0
+     - 86,689
+     - 114.2 x 171.2
+   * - routed-repair
+     - d5a987e
+     - 6
+     - final
+     - +25.6
+     - 0
+     - +9.5
+     - 3,181 (none short of tracks)
+     - 0
+     - 86,712
+     - 114.2 x 171.2
 
 Records
 -------
 
 - Trial sizing (lanes): first synthesis count and the choice of ``LANES``.
 - Placed at six lanes: the placed design at the real clock and its worst paths.
+- First route and first sign-off: the routed layout, the SRAMs' clock slew and
+  the first whole sign-off run.
