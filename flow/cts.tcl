@@ -7,7 +7,7 @@ set dbu [$block getDbUnitsPerMicron]
 
 # Take the SRAMs' clock pins off their nets before the tree is built
 # The tree builder would give the macros a tree of their own, clocked well before the flops,
-# so they are hung on the register tree's leaves afterwards.
+# so they join the register tree at its leaves afterwards.
 set macro_clocks {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
