@@ -55,8 +55,20 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
         if {![regexp {^(.*_sync)\.first_stage(.*)$} [$first getName] -> prefix suffix]} continue
         set second [$block findInst $prefix.second_stage$suffix]
         set position [lsearch -exact $order $second]
-        if {$position < 0} { error "[$first getName] and its second stage are on different chains" }
-        set order [lreplace $order $position $position]
+        if {$position >= 0} {
+            set order [lreplace $order $position $position]
+        } else {
+            # Take the second stage from the other chain that holds it
+            set found 0
+            for {set other 0} {$other < [llength $chains]} {incr other} {
+                set other_order [lindex $chains $other]
+                set other_position [lsearch -exact $other_order $second]
+                if {$other == $chain || $other_position < 0} continue
+                lset chains $other [lreplace $other_order $other_position $other_position]
+                set found 1
+            }
+            if {!$found} { error "[$first getName] has no second stage on any chain" }
+        }
         set order [linsert $order [expr {[lsearch -exact $order $first] + 1}] $second]
         incr moved
     }
