@@ -39,7 +39,7 @@ reason = "both resets are asynchronous inputs, released through their own reset 
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-to = ["u_map.*", "u_retire.*", "u_freelist.*", "u_checkpoint.*", "u_mbist.*", "u_regport.*"]
+to = ["u_map.*", "u_retire.*", "u_freelist.*", "u_checkpoint.*", "u_mbist.*", "u_regport.*", "u_output.*"]
 modes = ["func"]
 reason = "the core reset asserts at once through the synchroniser's asynchronous clear, into synchronous resets and the reset term of the entries' clock-gate enables; it is held at least 16 clk cycles, so a flop or gate latch that samples the assertion edge late samples it settled at the next edge, and the release is synchronous"
 
