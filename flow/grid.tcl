@@ -27,9 +27,10 @@ add_straps core M6 $strap_m6
 add_straps core M7 $strap_m7
 
 # Bump layers, each net's straps passing under its own bumps
-# A strap of each net every third of the bump offset puts a VSS strap under every VSS bump
-# and a VDD strap under every VDD bump, 25 um to its east.
-set top_pitch [expr {2 * $bump_offset / 3}]
+# The pitch divides twice the bump offset by an odd number, which puts a VSS strap under every
+# VSS bump and a VDD strap under every VDD bump, 25 um to its east. Straps 2 um wide (the most
+# that M8 allows) every 7.1 um spread the current of the far corners, 38 um from a VDD bump.
+set top_pitch $top_strap_pitch
 set top_spacing [expr {$top_pitch / 2 - $top_strap_width}]
 foreach layer {M8 M9} {
     add_pdn_stripe -grid core -layer $layer -width $top_strap_width -spacing $top_spacing \

@@ -28,7 +28,9 @@ set strap_m7 {width 0.544 spacing 4.856 pitch 10.8 offset 1.0}
 set bump_pitch 50.0
 set bump_offset 25.0
 set bump_pad 16.0
-set top_strap_width 1.6
+set top_strap_width 2.0
+# An odd fraction of twice the bump offset, so that a strap of each net passes under its own bumps
+set top_strap_pitch [expr {2 * $bump_offset / 7}]
 
 # Placement
 set place_density 0.68

@@ -120,3 +120,4 @@ Records
 - Placed at six lanes: the placed design at the real clock and its worst paths.
 - First route and first sign-off: the routed layout, the SRAMs' clock slew and
   the first whole sign-off run.
+- Denser bump layers for IR drop: M8 and M9 straps that bring the drop under 2.4%.

@@ -1,4 +1,4 @@
 # Feed points of the supply bumps on the M9 straps, in um
 [power]
-sources.VDD = [["M9", 30.247, 25.000], ["M9", 30.247, 33.000], ["M9", 30.247, 41.000], ["M9", 30.247, 75.000], ["M9", 30.247, 83.000], ["M9", 30.247, 91.000], ["M9", 30.247, 125.000], ["M9", 30.247, 133.000], ["M9", 30.247, 141.000], ["M9", 80.248, 25.000], ["M9", 80.248, 33.000], ["M9", 80.248, 41.000], ["M9", 80.248, 75.000], ["M9", 80.248, 83.000], ["M9", 80.248, 91.000], ["M9", 80.248, 125.000], ["M9", 80.248, 133.000], ["M9", 80.248, 141.000]]
-sources.VSS = [["M9", 5.247, 8.000], ["M9", 5.247, 16.000], ["M9", 5.247, 50.000], ["M9", 5.247, 58.000], ["M9", 5.247, 66.000], ["M9", 5.247, 100.000], ["M9", 5.247, 108.000], ["M9", 5.247, 116.000], ["M9", 5.247, 150.000], ["M9", 5.247, 158.000], ["M9", 5.247, 166.000], ["M9", 55.248, 8.000], ["M9", 55.248, 16.000], ["M9", 55.248, 50.000], ["M9", 55.248, 58.000], ["M9", 55.248, 66.000], ["M9", 55.248, 100.000], ["M9", 55.248, 108.000], ["M9", 55.248, 116.000], ["M9", 55.248, 150.000], ["M9", 55.248, 158.000], ["M9", 55.248, 166.000], ["M9", 105.249, 8.000], ["M9", 105.249, 16.000], ["M9", 105.249, 50.000], ["M9", 105.249, 58.000], ["M9", 105.249, 66.000], ["M9", 105.249, 100.000], ["M9", 105.249, 108.000], ["M9", 105.249, 116.000], ["M9", 105.249, 150.000], ["M9", 105.249, 158.000], ["M9", 105.249, 166.000]]
+sources.VDD = [["M9", 27.866, 25.000], ["M9", 27.866, 33.000], ["M9", 27.866, 41.000], ["M9", 27.866, 75.000], ["M9", 27.866, 83.000], ["M9", 27.866, 91.000], ["M9", 27.866, 125.000], ["M9", 27.866, 133.000], ["M9", 27.866, 141.000], ["M9", 77.867, 25.000], ["M9", 77.867, 33.000], ["M9", 77.867, 41.000], ["M9", 77.867, 75.000], ["M9", 77.867, 83.000], ["M9", 77.867, 91.000], ["M9", 77.867, 125.000], ["M9", 77.867, 133.000], ["M9", 77.867, 141.000]]
+sources.VSS = [["M9", 2.866, 8.000], ["M9", 2.866, 16.000], ["M9", 2.866, 50.000], ["M9", 2.866, 58.000], ["M9", 2.866, 66.000], ["M9", 2.866, 100.000], ["M9", 2.866, 108.000], ["M9", 2.866, 116.000], ["M9", 2.866, 150.000], ["M9", 2.866, 158.000], ["M9", 2.866, 166.000], ["M9", 52.867, 8.000], ["M9", 52.867, 16.000], ["M9", 52.867, 50.000], ["M9", 52.867, 58.000], ["M9", 52.867, 66.000], ["M9", 52.867, 100.000], ["M9", 52.867, 108.000], ["M9", 52.867, 116.000], ["M9", 52.867, 150.000], ["M9", 52.867, 158.000], ["M9", 52.867, 166.000], ["M9", 102.868, 8.000], ["M9", 102.868, 16.000], ["M9", 102.868, 50.000], ["M9", 102.868, 58.000], ["M9", 102.868, 66.000], ["M9", 102.868, 100.000], ["M9", 102.868, 108.000], ["M9", 102.868, 116.000], ["M9", 102.868, 150.000], ["M9", 102.868, 158.000], ["M9", 102.868, 166.000]]
