@@ -112,6 +112,17 @@ something follows the table.
      - 0
      - 86,712
      - 114.2 x 171.2
+   * - idle-gating
+     - side branch
+     - 6
+     - routed
+     - -294.0
+     - not recorded
+     - +0.9
+     - 11,660
+     - 545
+     - not recorded
+     - 114.2 x 171.2
 
 Records
 -------
@@ -121,3 +132,5 @@ Records
 - First route and first sign-off: the routed layout, the SRAMs' clock slew and
   the first whole sign-off run.
 - Denser bump layers for IR drop: M8 and M9 straps that bring the drop under 2.4%.
+- Idle clock gating: a trial that cut idle power to 10.9% of full load but did
+  not route, so it is not taken.
