@@ -112,6 +112,17 @@ something follows the table.
      - 0
      - 86,712
      - 114.2 x 171.2
+   * - top-grid
+     - 7dd043d
+     - 6
+     - final
+     - +32.4
+     - 0
+     - +9.7
+     - 4,531 (none short of tracks)
+     - 0
+     - 87,234
+     - 114.2 x 171.2
    * - idle-gating
      - side branch
      - 6

@@ -3,7 +3,7 @@ sheave_ren,bench_groups_per_cycle,1
 sheave_ren,bench_latency_cycles,4
 sheave_ren,bench_steady_from_ns,223
 sheave_ren,bench_steady_to_ns,2926
-sheave_ren,cell_area_um2,11674.4
+sheave_ren,cell_area_um2,12043.9
 sheave_ren,core_area_um2,19541.2
 sheave_ren,die_area_um2,20162.2
 sheave_ren,excepted_endpoints,3754
