@@ -290,3 +290,24 @@ case-reset_x: $(OWN_CELLS)
 	@scripts/run_case.sh reset_x $(OWN)/cases/reset_x.log "unknown after both resets acted" \
 	  python3 scripts/reset_x.py --netlist tests/cases/reset_x_unreset_error.sv --cells $(OWN_CELLS) \
 	  --simulator $(OWN_SIMULATOR) --work $(OWN)/cases/reset_x
+
+# Hand-off views for chip integration: GDS, abstract, timing models, netlist, parasitics and constraints
+HANDOFF := $(RUN)/handoff
+.PHONY: handoff readme-picture
+handoff: $(RUN)/final.odb $(RUN)/final.gds flow/handoff.tcl
+	@mkdir -p $(HANDOFF)
+	sed '/set_driving_cell/d' constraints/sheave_ren_common.sdc > $(HANDOFF)/sheave_ren_common.sdc
+	cp constraints/sheave_ren_func.sdc $(HANDOFF)/sheave_ren_func_views.sdc
+	for corner in SS TT FF; do \
+	  CORNER=$$corner HANDOFF_DIR=$(HANDOFF) $(LAYOUT) -log $(HANDOFF)/$$corner.log flow/handoff.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(HANDOFF)/$$corner.log; exit 1; }; \
+	  grep -h "^report:" $(HANDOFF)/$$corner.log; \
+	done
+	cp $(RUN)/final.gds $(HANDOFF)/sheave_ren.gds
+	cp constraints/sheave_ren_common.sdc constraints/sheave_ren_func.sdc constraints/sheave_ren_shift.sdc $(HANDOFF)/
+	rm $(HANDOFF)/sheave_ren_func_views.sdc
+	@ls $(HANDOFF)
+
+# Small picture of the placed design for the README
+readme-picture: $(RUN)/reports/placed.png
+	convert $< -resize 440x -colors 64 doc/images/placed.png
