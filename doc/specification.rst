@@ -23,7 +23,8 @@ Parameters and sizes
    * - Item
      - Value
    * - Lanes (``LANES``)
-     - 8, allowed 5 to 8 after trial synthesis
+     - 6, the allowed count (5 to 8) whose placed size came nearest the
+       requirements' 78,000 cells
    * - Architectural registers
      - 32
    * - Physical registers
@@ -197,9 +198,11 @@ or DEP would let that group write its snapshot during the test.
 Clocks and resets
 -----------------
 
-``clk`` feeds one tree of about 10,000 flops, about 130 clock gates and the
-24 macro clock pins. The macros hang on the register tree, not on a tree of
-their own. ``reg_clk`` has a small tree of its own. There are no generated or
+``clk`` feeds one tree of about 9,400 flops, about 1,300 clock gates (most of
+them inferred by synthesis from register enables) and the 22 macro clock pins
+of six lanes. The macros hang on the register tree, not on a tree of their
+own, each behind a buffer of its own beside the nearest leaf buffer, because
+one macro's clock pin loads as much as a whole leaf of flops. ``reg_clk`` has a small tree of its own. There are no generated or
 divided clocks. The tree targets about 250 ps of insertion and under 30 ps of
 skew at the port registers. The clock-pin slew limit of the SDC holds at every
 corner, so the tree is built to meet it at the slow corner.
