@@ -212,6 +212,17 @@ decided something follows the table.
      - 0
      - 111,111
      - 139.9 x 209.8
+   * - signoff-8c
+     - 27d3999
+     - 8
+     - whole sign-off, OPEN
+     - +10.5
+     - 0
+     - +10.4
+     - 410
+     - 0
+     - 111,111
+     - 139.9 x 209.8
 
 Records
 -------

@@ -214,3 +214,25 @@ SIGNOFF OPEN with every figure as above::
     SIGNOFF OPEN sheave_ren (not signed off): 27 passed; open: sdc, constrained
 
 The own checks after it all passed, ``shift_gates`` among them.
+
+Sign-off 1.6d
+-------------
+
+Sign-off 1.6d times the registers behind a clock gate whose enable or test
+enable is held at 1, which the flow's timer leaves unclocked. A third whole
+run on commit 27d3999, on the same layout, tried the two rows of the pending
+list that name a fault of the command again. It ended in SIGNOFF OPEN with
+every figure as above, and ``goals`` now passes as well::
+
+    OPEN  constrained  15 of 19 items passed, 2112 s
+            fail endpoints/func: 8 endpoints are unconstrained: scan_out[2], scan_out[3], scan_out[4], scan_out[5], ...
+            fail endpoints/shift: 4 endpoints are unconstrained: scan_out[2], scan_out[3], scan_out[4], scan_out[5]
+    OPEN  sdc          21 of 23 items passed, 2113 s
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF OPEN sheave_ren (not signed off): 28 passed; open: sdc, constrained
+
+The register bridge's command and response gates have their enable held at 0
+in shift and their test enable at 1. That case is still taken as a shut gate,
+so both rows stay in the pending list and the own check ``shift_gates`` still
+stands in for them. A run of ``constrained`` alone gave the same four and
+eight endpoints.
