@@ -65,3 +65,33 @@ SDC of each mode. ``make handoff-power`` adds power and static IR-drop reports
 at idle, half and full load, from the testbench's activity on the final
 layout at TT. The IR-drop figures rest on the block's own bumps and the
 specification's SRAM power, so they are estimates for the block alone.
+
+The reports of ``make handoff-power`` on the final layout of commit 0961567,
+run from commit ea718bb, give these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Power (mW)
+     - SRAMs (mW)
+     - Worst drop, VDD
+     - Worst drop, VSS
+   * - Idle
+     - 2.9
+     - 0.0
+     - 0.53%
+     - 0.53%
+   * - Four ops a cycle
+     - 57.6
+     - 32.0
+     - 1.20%
+     - 1.09%
+   * - Full load
+     - 76.6
+     - 32.0
+     - 1.38%
+     - 1.54%
+
+These are the project's own figures at TT. Sign-off's own power figure for
+the full-load workload is 78.1 mW, and its IR check reads 1.31% and 1.49%.
