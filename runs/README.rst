@@ -223,6 +223,17 @@ decided something follows the table.
      - 0
      - 111,111
      - 139.9 x 209.8
+   * - clean-8
+     - 3ed5388
+     - 8
+     - clean rebuild, whole sign-off, OPEN
+     - +10.5
+     - 0
+     - +10.4
+     - 410
+     - 0
+     - 111,111
+     - 139.9 x 209.8
 
 Records
 -------

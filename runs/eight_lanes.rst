@@ -236,3 +236,19 @@ in shift and their test enable at 1. That case is still taken as a shut gate,
 so both rows stay in the pending list and the own check ``shift_gates`` still
 stands in for them. A run of ``constrained`` alone gave the same four and
 eight endpoints.
+
+Rebuild from a clean checkout
+-----------------------------
+
+A fresh clone of commit 3ed5388, with an empty build folder and an empty
+home directory, ran ``make final`` at eight threads in 4 minutes 14 seconds
+and then ``make signoff`` in 50 minutes. The final DEF and the synthesized
+netlist are byte for byte those of the layout above, and the run gave the
+same verdict and figures::
+
+    figures: ... setup_slack_ns=0.010482 hold_slack_ns=0.010395 ... power_mw=78.085 ...
+    SIGNOFF OPEN sheave_ren (not signed off): 28 passed; open: sdc, constrained
+    own-checks: 7 passed, 0 failed
+
+The flow's own final report in that run read setup +4.3 ps at SS and hold
++10.5 ps at FF in ``func``, and a clock-pin slew of 50.4 ps.
