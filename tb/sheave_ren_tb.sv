@@ -24,6 +24,11 @@ module sheave_ren_tb;
   localparam int MARCH_ACCESSES = 10 * 64;
   localparam real WATCHDOG_US = 120.0;
 
+  // Register that the highest one handed out must reach
+  // At most 288 registers are live (32 in the retirement map, 32 groups of eight in flight) and the unit picks the
+  // lowest free ones, so a fill of the window reaches p336 to p352 and no register above p352 was ever seen.
+  localparam int FREE_LIST_REACH = 336;
+
   localparam logic [9:0] ADDR_CONTROL = 10'h000;
   localparam logic [9:0] ADDR_GROUP_LIMIT = 10'h001;
   localparam logic [9:0] ADDR_STATUS = 10'h002;
@@ -194,6 +199,8 @@ module sheave_ren_tb;
   int window_groups = 0;
   int window_cycles = 0;
 
+  bit handed_out [PHYS_REGS];
+
   // Register-port bench state
   real rst_fall_time = 0.0;
   bit reg_ack_seen = 0;
@@ -355,6 +362,12 @@ module sheave_ren_tb;
 
     model.rename(group, tag, cycle, slot_valid, slot_kind, slot_uop, dst_map, src_map);
     rob.push(model.group_ops);
+
+    // Note every register handed out
+    foreach (model.group_ops[i])
+      if (model.group_ops[i].allocate && !$isunknown(model.group_ops[i].map) && model.group_ops[i].map.preg < PHYS_REGS)
+        handed_out[model.group_ops[i].map.preg] = 1;
+
     dispatch.receive(group.serial, cycle);
     shown_groups++;
     shown_syncs += model.group_syncs;
@@ -1422,6 +1435,15 @@ module sheave_ren_tb;
         $display("bench: cycle %0d flush: %0d rounds of lone commits, %0d pairs of commit lane and register group seen",
                  cycle, round + 1, lone_pairs());
     end
+
+    // Take the writes' registers from the top of the free list's reach
+    $display("bench: cycle %0d flush: commits alone after a fill of the window", cycle);
+    for (int round = 0; round < 12; round++) begin
+      lone_commit_round(MAX_IN_FLIGHT + 3, round % 4 == 3);
+      if (round % 4 == 3)
+        $display("bench: cycle %0d flush: %0d rounds after a fill of the window, %0d pairs of commit lane and register group seen",
+                 cycle, round + 1, lone_pairs());
+    end
     report_lone_pairs();
 
     // Flushes at random
@@ -1437,8 +1459,10 @@ module sheave_ren_tb;
   endtask
 
   // Commit one write of every architectural register alone in its group of sixteen registers, then recover
-  // The fillers push the writes' registers up the free list. The round ends with a flush, or with a
-  // redirect 40 groups later whose tag window takes in the writes' tags.
+  // The fillers push the writes' registers up the free list. With more fillers than the window holds, one
+  // filler group ends a cycle once the window is full, so that the writes take registers picked at the
+  // limit. The round ends with a flush, or with a redirect 40 groups later whose tag window takes in the
+  // writes' tags.
   task automatic lone_commit_round(int fillers, bit by_redirect);
     int first_write;
     int waited = 0;
@@ -1457,6 +1481,21 @@ module sheave_ren_tb;
       for (int lane = 0; lane < LANES && arch + lane < ARCH_REGS; lane++)
         build_lane(lane, decode.load_op(arch + lane, decode.hot_register()));
       build_end();
+    end
+
+    // Release one filler group end a cycle at the limit
+    if (fillers + ARCH_REGS / LANES > MAX_IN_FLIGHT) begin
+      fill_to_limit(MAX_IN_FLIGHT, "lone commits at the limit");
+      rob.group_budget = 0;
+      rob.hold = 0;
+      for (int i = MAX_IN_FLIGHT; i < fillers + ARCH_REGS / LANES; i++) begin
+        rob.group_budget++;
+        @(stepped);
+      end
+      run_program("lone commits at the limit");
+      wait_quiet(2000);
+      rob.hold = 1;
+      rob.group_budget = -1;
     end
     run_program("lone commits");
     wait_quiet(2000);
@@ -1520,21 +1559,33 @@ module sheave_ren_tb;
     return count;
   endfunction
 
-  // Report the pairs reached, and fail where a register group saw lone commits on some lanes only
+  // Report the pairs and groups reached, and fail where a register group saw lone commits on some lanes only
+  // Every group up to the one that holds the free list's reach must be reached. The groups above it hold
+  // only registers that the free list hands out rarely (p352) or never (p353 to p383).
   function automatic void report_lone_pairs();
     string missing = "";
+    int groups_reached = 0;
+    int groups_required = FREE_LIST_REACH / REGISTER_GROUP_SIZE + 1;
     for (int g = 0; g < REGISTER_GROUPS; g++) begin
       int lanes_seen = 0;
       for (int lane = 0; lane < LANES; lane++)
         lanes_seen += int'(rob.lone_covered[g][lane]);
-      if (lanes_seen == 0)
+      if (lanes_seen == 0) begin
         missing = {missing, $sformatf(" p%0d-p%0d", REGISTER_GROUP_SIZE * g, REGISTER_GROUP_SIZE * g + REGISTER_GROUP_SIZE - 1)};
-      else if (lanes_seen < LANES)
-        fail($sformatf("registers p%0d to p%0d were committed alone on %0d commit lanes only", REGISTER_GROUP_SIZE * g,
-                       REGISTER_GROUP_SIZE * g + REGISTER_GROUP_SIZE - 1, lanes_seen));
+        if (g < groups_required)
+          fail($sformatf("no write of registers p%0d to p%0d was committed alone before a recovery", REGISTER_GROUP_SIZE * g,
+                         REGISTER_GROUP_SIZE * g + REGISTER_GROUP_SIZE - 1));
+      end else begin
+        groups_reached++;
+        if (lanes_seen < LANES)
+          fail($sformatf("registers p%0d to p%0d were committed alone on %0d commit lanes only", REGISTER_GROUP_SIZE * g,
+                         REGISTER_GROUP_SIZE * g + REGISTER_GROUP_SIZE - 1, lanes_seen));
+      end
     end
     $display("bench: cycle %0d flush: %0d of %0d pairs of commit lane and register group committed alone before a recovery%s%s",
              cycle, lone_pairs(), REGISTER_GROUPS * LANES, (missing == "") ? "" : "; no write took a register of", missing);
+    $display("bench: cycle %0d flush: %0d of %0d register groups reached by lone commits, %0d required", cycle,
+             groups_reached, REGISTER_GROUPS, groups_required);
   endfunction
 
   task automatic test_stall();
@@ -1643,8 +1694,62 @@ module sheave_ren_tb;
     wait_cycles(200);
     fill_to_limit(MAX_IN_FLIGHT, "eight destinations a group with commit stopped");
     rob.hold = 0;
+
+    // Fill the window from empty while commit releases eight registers a cycle
+    // Ops execute for 27 to 32 cycles, so groups start to end one a cycle just as the window fills.
+    $display("bench: cycle %0d stall: free-list reach with the window full", cycle);
+    for (int execute = 27; execute <= 32; execute++) begin
+      drain($sformatf("before the free-list reach at %0d cycles of execution", execute));
+      traffic(LANES_ALL, PROFILE_DEST);
+      rob.exec_min = execute;
+      rob.exec_max = execute;
+      wait_cycles(400);
+      $display("bench: cycle %0d stall: highest register handed out p%0d, %0d distinct registers", cycle,
+               highest_handed_out(), distinct_handed_out());
+    end
+    rob.exec_min = 2;
+    rob.exec_max = 2;
     drain("stall");
+    report_free_list_reach();
   endtask
+
+  function automatic int highest_handed_out();
+    for (int p = PHYS_REGS - 1; p >= 0; p--)
+      if (handed_out[p])
+        return p;
+    return -1;
+  endfunction
+
+  function automatic int distinct_handed_out();
+    int count = 0;
+    for (int p = 0; p < PHYS_REGS; p++)
+      count += int'(handed_out[p]);
+    return count;
+  endfunction
+
+  // Report the registers never handed out, and fail where one below the reach or the reach itself is missing
+  function automatic void report_free_list_reach();
+    string missing = "";
+    int first = -1;
+    int missing_below = 0;
+    for (int p = 0; p <= PHYS_REGS; p++) begin
+      if (p < PHYS_REGS && !handed_out[p]) begin
+        if (first < 0)
+          first = p;
+        missing_below += int'(p < FREE_LIST_REACH);
+      end else if (first >= 0) begin
+        missing = {missing, (first == p - 1) ? $sformatf(" p%0d", first) : $sformatf(" p%0d-p%0d", first, p - 1)};
+        first = -1;
+      end
+    end
+    $display("bench: cycle %0d stall: highest register handed out p%0d, %0d of %0d registers handed out; never handed out:%s",
+             cycle, highest_handed_out(), distinct_handed_out(), PHYS_REGS, (missing == "") ? " none" : missing);
+    if (highest_handed_out() < FREE_LIST_REACH)
+      fail($sformatf("the highest register handed out is p%0d, below the free list's reach of p%0d", highest_handed_out(),
+                     FREE_LIST_REACH));
+    if (missing_below > 0)
+      fail($sformatf("%0d registers below p%0d were never handed out", missing_below, FREE_LIST_REACH));
+  endfunction
 
   // Start BIST, offering one group a chosen number of cycles after the request rises
   int bist_ready_fall = 0;
@@ -2248,6 +2353,10 @@ module sheave_ren_tb;
     decode = new(LANES, decode_random);
     dispatch = new(dispatch_random);
     rob = new(LANES, rob_random);
+
+    // Clear the handed-out marks, which a random start of the netlist runs may fill
+    for (int p = 0; p < PHYS_REGS; p++)
+      handed_out[p] = 0;
 
     @(stepped);
     start_unit();
