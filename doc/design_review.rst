@@ -176,8 +176,8 @@ or layout run that covers it. The state of each run is in the README.
        flush with decode idle, and releases that leave the pick queues full.
      - serious
      - The specification lists each gate's enable terms.
-     - ``test=flush``: lone commits with decode idle in 20 of the 24 groups
-       of 16 registers, then a flush or redirect, with the live-register and
+     - ``test=flush``: lone commits with decode idle in 22 of the 24 groups
+       of 16 registers (every group up to p351), then a flush or redirect, with the live-register and
        drain checks. ``test=stall``: the in-flight limit at 32, 31 and 2.
    * - R17
      - One gate for the whole output stage would clock every lane's data

@@ -155,6 +155,10 @@ groups of eight in flight, 256 registers are allocated, the retirement map
 holds at most 32 and the pick queues a few more, which leaves at least 88 of
 the 384 free, so allocation never waits.
 
+Each pick takes the lowest free register of a segment, lowest groups first.
+With at most 288 registers live, the registers above about p352 are
+therefore handed out rarely or never, and stay free as a reserve.
+
 Each physical register keeps the tag of the group that allocated it and an
 allocation valid bit. The bit clears when the allocating op commits and on
 every return to the free vector, so a second redirect or a flush never

@@ -247,3 +247,5 @@ Records
   not route, so it is not taken.
 - Eight lanes: the change to eight lanes, the spread snapshot columns and the
   clock gating that meets both power ratios.
+- Free-list reach: how high the free list hands out registers under legal
+  traffic, and the bench runs that now check it.
