@@ -95,7 +95,25 @@ output_pct = [0.0, 40.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
-# every other port and mode: driver and load only
+# functional ports in scan shift, where the neighbouring blocks shift too: 40% of the shift period
+[[timing.port]]
+name = ["dec_*", "cmt_*", "rdr_*", "dsp_*", "reg_req", "reg_ack", "reg_write", "reg_addr*", "reg_wdata*", "reg_rdata*", "reg_err"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# scan ports in functional mode: 40% of the period of the clock that each is timed to
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# every other port and mode (clocks and resets): driver and load only
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
@@ -110,3 +128,8 @@ min = 1.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 6
+
+# the outline at RTL freeze: 56% utilization of the final layout, 142.074 um by 211.950 um
+[[goal]]
+figure = "die_area_um2"
+max = 30113.0
