@@ -49,6 +49,8 @@ module ren_register_bridge (
   logic        response_clock;
 
   // Hold both sides idle in reset and in test
+  // The state registers take scan_mode and the clock-gate enables do not, so in a capture cycle
+  // the gates follow the scanned-in state and the registers behind them capture.
   assign register_active = register_reset_n & !scan_mode;
   assign core_active = core_reset_n & !scan_mode;
 
@@ -122,8 +124,8 @@ module ren_register_bridge (
   end
 
   // Decide the core-side steps
-  assign accept = core_active & request_seen & !busy & !acknowledge;
-  assign respond = core_active & busy & response_valid;
+  assign accept = core_reset_n & request_seen & !busy & !acknowledge;
+  assign respond = core_reset_n & busy & response_valid;
 
   // Advance the core-side handshake
   always_ff @(posedge clk) begin
