@@ -17,15 +17,17 @@ proc listed {dictionary key} { expr {[dict exists $dictionary $key] ? [dict get 
 
 set die [$block getDieArea]
 set core [$block getCoreArea]
-set core_width [microns [$core dx]]
-set core_height [microns [$core dy]]
+set outline_width [microns [$core dx]]
+set outline_height [microns [$core dy]]
 
-# Core sized from the planned area at the planned utilization, two wide by three tall
-set sized [expr {$::env(CHECK_PLANNED_AREA) / ($core_width * $core_height)}]
+# Core at the freeze outline, filled to the planned utilization, two wide by three tall
+verdict outline [expr {abs($outline_width - $core_width) < 0.001 && abs($outline_height - $core_height) < 0.001}] \
+    [format "core is %.3f by %.3f um, not %.3f by %.3f um" $outline_width $outline_height $core_width $core_height]
+set sized [expr {$::env(CHECK_PLANNED_AREA) / ($outline_width * $outline_height)}]
 verdict utilization [expr {abs($sized - $floorplan_utilization) < 0.01}] \
     [format "planned cells and macros fill %.1f%% of the core, not %.0f%%" [expr {100 * $sized}] [expr {100 * $floorplan_utilization}]]
-verdict aspect [expr {abs($core_height / $core_width - $floorplan_aspect) < 0.02}] \
-    [format "core is %.1f by %.1f um" $core_width $core_height]
+verdict aspect [expr {abs($outline_height / $outline_width - $floorplan_aspect) < 0.02}] \
+    [format "core is %.1f by %.1f um" $outline_width $outline_height]
 
 # Macros: counts, halos, and pins facing the column across from them
 set macros {}

@@ -21,16 +21,17 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Size the core from the utilization, two wide by three tall, on whole sites and rows
+# Place the fixed core on whole sites and rows
 foreach library [[ord::get_db] getLibs] {
     set site_master [$library findSite $site]
     if {$site_master ne "NULL"} break
 }
 set site_width [expr {double([$site_master getWidth]) / $dbu}]
 set row_height [expr {double([$site_master getHeight]) / $dbu}]
-set core_area [expr {($cell_area * $floorplan_area_growth + $macro_area) / $floorplan_utilization}]
-set core_width [expr {$site_width * round(sqrt($core_area / $floorplan_aspect) / $site_width)}]
-set core_height [expr {$row_height * round($core_width * $floorplan_aspect / $row_height)}]
+if {abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6 ||
+    abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6} {
+    error "core $core_width x $core_height um is not a whole number of sites and rows"
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site $site \
@@ -41,6 +42,7 @@ source $platform_dir/openRoad/make_tracks.tcl
 report_figure cell_area_um2 [format %.1f $cell_area]
 report_figure macro_area_um2 [format %.1f $macro_area]
 report_figure core_um [format "%.3f x %.3f" $core_width $core_height]
+report_figure die_area_um2 [format %.1f [expr {$die_width * $die_height}]]
 report_figure utilization_pct [format %.1f [expr {100.0 * ($cell_area * $floorplan_area_growth + $macro_area) / ($core_width * $core_height)}]]
 set targets [open $run_dir/reports/floorplan_targets.txt w]
 puts $targets "planned_area_um2 [format %.3f [expr {$cell_area * $floorplan_area_growth + $macro_area}]]"

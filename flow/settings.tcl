@@ -1,11 +1,15 @@
 # Sheave-REN layout settings, by stage
 
 # Floorplan
+# The core is fixed at the outline of the RTL freeze, sized then so that the final layout fills 56% of it.
+# A change after freeze therefore cannot move the outline.
+set core_width 139.914
+set core_height 209.790
+set core_margin 1.08
 set floorplan_utilization 0.56
 # Taps, scan flops, the clock trees and repair add about a quarter to the synthesized cell area
 set floorplan_area_growth 1.29
 set floorplan_aspect 1.5
-set core_margin 1.08
 set region_widths {25.0 60.0 30.0}
 set macro_halo 2.0
 set macro_gap 2.0
