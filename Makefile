@@ -166,7 +166,7 @@ $(patsubst %,$(RUN)/%.v,placed stitched cts global_route routed eco): $(RUN)/%.v
 	STAGE=$* $(LAYOUT) -log $(RUN)/logs/$*_netlist.log flow/write_netlist.tcl > /dev/null 2>&1 || { tail -20 $(RUN)/logs/$*_netlist.log; exit 1; }
 $(RUN)/final.v: $(RUN)/final.odb ;
 
-# Flow checks of the last stage: constraints, macros, supplies, routing and slack, unless pending
+# Flow checks of the last stage: constraints, clock gates, macros, supplies, routing and slack, unless pending
 flow-checks: private THREADS = 4
 flow-checks: $(RUN)/$(LAST_STAGE).odb
 	@CHECK_STAGE=$(LAST_STAGE) $(LAYOUT) -log $(RUN)/logs/flow_checks.log flow/check_flow.tcl > /dev/null 2>&1; status=$$?; \

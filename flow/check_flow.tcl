@@ -1,4 +1,4 @@
-# Flow checks of a stage: constraints, macros, supplies, routing and slack
+# Flow checks of a stage: constraints, clock gates, macros, supplies, routing and slack
 
 source [file dirname [info script]]/setup.tcl
 set stage $::env(CHECK_STAGE)
@@ -173,6 +173,25 @@ foreach mode $modes {
             verdict constrained:$group/$kind/$mode [expr {![llength $names]}] "[llength $names] $description: [some $names]"
         }
     }
+}
+
+# Clock gates: a functional enable that varies in each mode
+# The test enable SE is constant in each mode by design, so only ENA is judged. An ENA that case
+# analysis or a tie cell holds shuts or opens its registers for the whole mode.
+set clock_gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} { lappend clock_gates [$inst getName] }
+}
+verdict clock_gates:count [expr {[llength $clock_gates] > 0}] "[llength $clock_gates] clock gates" 1
+foreach mode $modes {
+    set_mode $mode
+    set constant {}
+    foreach gate $clock_gates {
+        set value [sta::pin_sim_logic_value [get_pins $gate/ENA]]
+        if {$value ni {0 1 X}} { error "ENA of $gate holds $value, which this check does not read" }
+        if {$value ne "X"} { lappend constant "[string map {\\ {}} $gate] at $value" }
+    }
+    verdict clock_gates:enable/$mode [expr {![llength $constant]}] "[llength $constant] of [llength $clock_gates] with ENA constant: [some $constant]"
 }
 
 # Macros: pins on their layer's tracks, inside the core, apart and fixed

@@ -58,4 +58,22 @@ set short [odb::dbSWire_create [$block findNet dsp_credit] ROUTED]
 set middle [expr {([$strap yMin] + [$strap yMax]) / 2}]
 odb::dbSBox_create $short [$tech findLayer M5] [$strap xMin] $middle [expr {[$strap xMin] + 120}] [expr {$middle + 400}] NONE
 
+# Tie one clock gate's enable high, so that it is constant in both modes
+# High rather than low keeps its registers clocked, which leaves the other items' faults as they were.
+set tie [lsearch -inline -not [lmap inst [$block getInsts] {
+    expr {[string match TIEHI* [[$inst getMaster] getName]] ? $inst : ""}
+}] {}]
+set command_gate [$block findInst u_regport.u_bridge.u_command_gate.u_cell]
+set enable [$command_gate findITerm ENA]
+$enable disconnect
+$enable connect [[$tie findITerm H] getNet]
+puts "clock gate [$command_gate getName] takes its enable from [$tie getName]"
+
+# Give another the reset port as enable, which shift alone holds high
+set response_gate [$block findInst u_regport.u_bridge.u_response_gate.u_cell]
+set enable [$response_gate findITerm ENA]
+$enable disconnect
+$enable connect [[$block findBTerm rst_n] getNet]
+puts "clock gate [$response_gate getName] takes its enable from rst_n"
+
 write_db $run_dir/flow_bad.odb
