@@ -4,7 +4,8 @@ Sheave-REN design review
 The plan was reviewed against the requirements before design work began, by
 readings that worked concrete cases through it by hand. A second reading of
 the plan added cases S1 to S5, and a review of the change to eight lanes with
-clock gating added R13 to R17. Each row gives the failing case, its severity,
+clock gating added R13 to R17, and a review of the first sign-off runs on
+the final layout added L1 and L2. Each row gives the failing case, its severity,
 the fix that the specification now carries, and the bench run (``test=NAME``)
 or layout run that covers it. The state of each run is in the README.
 
@@ -187,3 +188,25 @@ or layout run that covers it. The state of each run is in the README.
      - Each lane's payload is gated by its own valid bit behind the stage
        gate, and a gate takes at most 64 register bits.
      - Own check ``power_ratio`` on the final layout.
+   * - L1
+     - The register bridge's command and response gates took ``scan_mode``
+       in their functional enables, which were therefore 0 in every test
+       mode. The 76 registers behind them shifted through the test enable
+       but never captured, which lost their stuck-at coverage, and the timer
+       found them unclocked in ``shift`` (``scan_out[2]`` to
+       ``scan_out[5]``).
+     - serious
+     - The bridge's state registers hold the handshake idle in test, and
+       neither gate's enable takes ``scan_mode``. No clock gate's functional
+       enable may be constant in either mode.
+     - Flow check ``clock_gates:enable`` in both modes, ``constrained`` in
+       the whole sign-off run, and ``test=regport``, ``test=reset_reg``,
+       ``test=reset_core`` and ``test=reset_both`` on the RTL and netlists.
+   * - L2
+     - The specification gave the functional ports no budget in ``shift``
+       and the scan ports none in ``func``, yet every port needs a delay in
+       every mode to be constrained.
+     - minor
+     - Every port has a budget in both modes, 40% of the period of the
+       clock that it is timed to (Timing budget).
+     - ``sdc`` and ``constrained`` in the whole sign-off run.

@@ -555,10 +555,20 @@ Scan and test
 
 ``scan_en`` and ``scan_mode`` are low in functional operation. With
 ``scan_mode`` high, the reset synchronisers pass the reset ports straight
-through and the register-port bridge is held idle. With ``scan_en`` high,
-every flop shifts along one of the 16 chains (the register-port domain on a
-chain of its own) and every clock gate is open. Until the chains are
-stitched, ``scan_out`` is driven low.
+through and the register-port bridge's handshake is held idle, so that no
+access starts or completes. The bridge's command and response registers
+still capture in a capture cycle, under the scanned-in handshake state. With
+``scan_en`` high, every flop shifts along one of the 16 chains (the
+register-port domain on a chain of its own) and every clock gate is open.
+Until the chains are stitched, ``scan_out`` is driven low.
+
+Every port is timed in both modes. In ``shift`` the scan ports and the
+functional ports each have 40% of the 10 ns shift period. In ``func`` the
+functional ports have the budgets of the Sheave-REN specification (Timing
+budget), and ``scan_in`` and ``scan_out`` have 40% of their chain's clock
+period, ``reg_clk`` for chain 15 and ``clk`` for chains 0 to 14. The core's
+logic that drives ``scan_in`` and takes ``scan_out`` has the rest of each
+period.
 
 Where requests meet
 -------------------

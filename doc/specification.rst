@@ -300,6 +300,11 @@ Port budgets count from the mean clock arrival at the registers.
      - 40% of the ``reg_clk`` period
    * - ``scan_*`` in ``shift``
      - 40% of the shift period
+   * - Functional ports in ``shift``
+     - 40% of the shift period
+   * - ``scan_in``, ``scan_out`` in ``func``
+     - 40% of the period of the chain's clock, ``reg_clk`` for chain 15
+       and ``clk`` for the rest
 
 Modes
 -----
@@ -387,3 +392,10 @@ chain of its own. ``scan_mode`` holds the reset synchronisers and the
 register-port bridge in a defined state, and every clock gate takes
 ``scan_en`` on its test enable. No chain ends on a synchroniser's first
 stage. Memory BIST runs at speed in ``func``.
+
+In the bridge, ``scan_mode`` holds the handshake idle at its state registers
+(``request``, ``reg_ack``, ``busy``, ``acknowledge`` and ``command_valid``),
+and does not enter the enables of the command and response clock gates.
+These enables follow the scanned-in state, so in a capture cycle the
+command and response registers capture like every other flop. No clock
+gate's functional enable is constant in either mode.
