@@ -209,7 +209,7 @@ early: $(RUN)/placed.odb $(MACRO_LIBS)
 
 # The project's own checks, each ending in a CHECK line
 OWN := build/own
-OWN_CHECKS := power_ratio utilization slvt_share clock_slew shift_gates scan_shift reset_x
+OWN_CHECKS := power_ratio utilization slvt_share clock_slew shift_gates scan_shift reset_x gate_idle
 OWN_OPENROAD := openroad -no_init -no_splash -threads 1 -exit
 OWN_SIMULATOR := tools/own_sim.sh
 OWN_CELLS := $(OWN)/cells/kit_cells.v
@@ -223,8 +223,10 @@ OWN_DEF = $(or $(own_final),$(RUN)/placed.def)
 OWN_SPEF = $(if $(own_final),$(or $(wildcard $(RUN)/final.spef),$(OWN)/final.spef))
 OWN_NETLIST = $(if $(own_final),--netlist $(RUN)/final.v)
 
+# SIGNOFF_FLAGS takes --record to write runs/signoff.csv, or --release for the release bars
+SIGNOFF_FLAGS ?=
 signoff: signoff-inputs
-	@status=0; signoff run signoff/sheave_ren.toml -j 4 || status=1; \
+	@status=0; signoff run signoff/sheave_ren.toml -j 4 $(SIGNOFF_FLAGS) || status=1; \
 	  $(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 own-checks:
@@ -268,6 +270,12 @@ own-reset_x: $(OWN_CELLS)
 	@scripts/run_check.sh reset_x $(OWN)/logs/reset_x.log python3 scripts/reset_x.py --netlist $(RUN)/synth.v \
 	  --cells $(OWN_CELLS) $(OWN_MACROS) --simulator $(OWN_SIMULATOR) --work $(OWN)/reset_x
 
+# Clock gates of the units that pulse while the block is idle, in the bench's idle run on the RTL
+GATE_IDLE_ARGS = --design design.json --monitor tb/sheave_ren_gate_monitor.sv --cells $(OWN_CELLS) $(OWN_MACROS) \
+  --simulator $(OWN_SIMULATOR)
+own-gate_idle: $(OWN_CELLS)
+	@scripts/run_check.sh gate_idle $(OWN)/logs/gate_idle.log python3 scripts/gate_idle.py $(GATE_IDLE_ARGS) --work $(OWN)/gate_idle
+
 # Each own check must fail its bad case in tests/cases, for the right reason
 own-cases:
 	@failed=0; for check in $(OWN_CHECKS) ir_report; do $(MAKE) --no-print-directory case-$$check || failed=$$((failed + 1)); done; \
@@ -303,6 +311,16 @@ case-reset_x: $(OWN_CELLS)
 	@scripts/run_case.sh reset_x $(OWN)/cases/reset_x.log "unknown after both resets acted" \
 	  python3 scripts/reset_x.py --netlist tests/cases/reset_x_unreset_error.sv --cells $(OWN_CELLS) \
 	  --simulator $(OWN_SIMULATOR) --work $(OWN)/cases/reset_x
+
+# Each of sign-off's surviving mutants 1, 95 and 99 holds one free-list group's clock open, and with it the free count's
+GATE_IDLE_MUTANTS := 1:17 95:6 99:23
+case-gate_idle: $(OWN_CELLS)
+	@failed=0; for mutant in $(GATE_IDLE_MUTANTS); do number=$${mutant%:*}; group=$${mutant#*:}; \
+	  scripts/run_case.sh gate_idle $(OWN)/cases/gate_idle_mutant_$$number.log \
+	    "pulsed while idle: u_freelist\.g_group\[$$group\]\.state_clock \([0-9]+\), u_freelist\.count_clock \([0-9]+\)$$" \
+	    python3 scripts/gate_idle.py $(GATE_IDLE_ARGS) --patch tests/cases/gate_idle_mutant_$$number.patch \
+	    --work $(OWN)/cases/gate_idle_mutant_$$number || failed=$$((failed + 1)); \
+	done; [ $$failed -eq 0 ]
 
 # Hand-off views for chip integration: GDS, abstract, timing models, netlist, parasitics and constraints
 HANDOFF := $(RUN)/handoff
