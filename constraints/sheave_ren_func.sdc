@@ -36,3 +36,25 @@ set_input_delay {*}$register_arrival -max $register_budget $register_inputs
 set_input_delay {*}$register_arrival -min 0 $register_inputs
 set_output_delay {*}$register_arrival -max $register_budget $register_outputs
 set_output_delay {*}$register_arrival -min 0 $register_outputs
+
+# Scan ports, 40% of the period of the clock that each chain runs on
+# They carry no traffic in functional mode, but the neighbouring blocks may still drive them.
+# The reg_clk registers form the last chain, so its ends are timed to reg_clk.
+set register_chain 15
+set core_scan_inputs {}
+set core_scan_outputs {}
+for {set chain 0} {$chain < 16} {incr chain} {
+    if {$chain == $register_chain} continue
+    lappend core_scan_inputs [get_ports "scan_in\[$chain\]"]
+    lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
+}
+set core_scan_budget [expr {0.40 * $core_period}]
+set_input_delay {*}$core_arrival -max $core_scan_budget $core_scan_inputs
+set_input_delay {*}$core_arrival -min 0 $core_scan_inputs
+set_output_delay {*}$core_arrival -max $core_scan_budget $core_scan_outputs
+set_output_delay {*}$core_arrival -min 0 $core_scan_outputs
+set register_scan_budget [expr {0.40 * $register_period}]
+set_input_delay {*}$register_arrival -max $register_scan_budget [get_ports "scan_in\[$register_chain\]"]
+set_input_delay {*}$register_arrival -min 0 [get_ports "scan_in\[$register_chain\]"]
+set_output_delay {*}$register_arrival -max $register_scan_budget [get_ports "scan_out\[$register_chain\]"]
+set_output_delay {*}$register_arrival -min 0 [get_ports "scan_out\[$register_chain\]"]
