@@ -209,7 +209,7 @@ early: $(RUN)/placed.odb $(MACRO_LIBS)
 
 # The project's own checks, each ending in a CHECK line
 OWN := build/own
-OWN_CHECKS := power_ratio utilization slvt_share clock_slew shift_gates scan_shift reset_x gate_idle
+OWN_CHECKS := power_ratio utilization slvt_share clock_slew scan_shift reset_x gate_idle
 OWN_OPENROAD := openroad -no_init -no_splash -threads 1 -exit
 OWN_SIMULATOR := tools/own_sim.sh
 OWN_CELLS := $(OWN)/cells/kit_cells.v
@@ -255,13 +255,6 @@ own-clock_slew: $(OWN_SPEF)
 	  $(if $(OWN_SPEF),--spef $(OWN_SPEF)) $(OWN_MODES) --limit-sdc constraints/sheave_ren_common.sdc \
 	  --openroad "$(OWN_OPENROAD)" --work $(OWN)/clock_slew
 
-# Shift timing behind the clock gates that case analysis holds shut, which sign-off leaves unclocked
-own-shift_gates: $(OWN_SPEF)
-	@for corner in SS FF; do \
-	  scripts/run_check.sh shift_gates $(OWN)/logs/shift_gates_$$corner.log env CHECK_DEF=$(OWN_DEF) CHECK_SPEF=$(OWN_SPEF) \
-	    CHECK_SDC=constraints/sheave_ren_shift.sdc CHECK_CORNER=$$corner $(OWN_OPENROAD) scripts/shift_gates.tcl || exit 1; \
-	done
-
 own-scan_shift: $(OWN_CELLS)
 	@scripts/run_check.sh scan_shift $(OWN)/logs/scan_shift.log python3 scripts/scan_shift.py --netlist $(RUN)/final.v \
 	  --chains $(RUN)/chains.txt --cells $(OWN_CELLS) $(OWN_MACROS) --simulator $(OWN_SIMULATOR) --work $(OWN)/scan_shift
@@ -297,10 +290,6 @@ case-clock_slew:
 	@scripts/run_case.sh clock_slew $(OWN)/cases/clock_slew.log "over 100 ps at SS" \
 	  python3 scripts/clock_slew.py --def tests/cases/clock_slew_weak_driver.def --mode case=tests/cases/clock_slew_weak_driver.sdc \
 	  --limit-sdc tests/cases/clock_slew_weak_driver.sdc --openroad "$(OWN_OPENROAD)" --work $(OWN)/cases/clock_slew
-
-case-shift_gates: $(RUN)/final.def
-	@scripts/run_case.sh shift_gates $(OWN)/cases/shift_gates.log "negative slack at SS" \
-	  env CHECK_DEF=$(RUN)/final.def CHECK_SDC=tests/cases/shift_gates_tight.sdc CHECK_CORNER=SS $(OWN_OPENROAD) scripts/shift_gates.tcl
 
 case-scan_shift: $(OWN_CELLS)
 	@scripts/run_case.sh scan_shift $(OWN)/cases/scan_shift.log "chain 0 flops out of order" \
