@@ -312,41 +312,82 @@ case-gate_idle: $(OWN_CELLS)
 	done; [ $$failed -eq 0 ]
 
 # Hand-off views for chip integration: GDS, abstract, timing models, netlist, parasitics and constraints
+# The timing models come from the functional constraints without set_driving_cell, kept in model_sdc.
 HANDOFF := $(RUN)/handoff
+HANDOFF_MODEL_SDC := $(HANDOFF)/model_sdc
 .PHONY: handoff readme-picture
 handoff: $(RUN)/final.odb $(RUN)/final.gds flow/handoff.tcl
-	@mkdir -p $(HANDOFF)
-	sed '/set_driving_cell/d' constraints/sheave_ren_common.sdc > $(HANDOFF)/sheave_ren_common.sdc
-	cp constraints/sheave_ren_func.sdc $(HANDOFF)/sheave_ren_func_views.sdc
+	@mkdir -p $(HANDOFF_MODEL_SDC)
+	sed '/set_driving_cell/d' constraints/sheave_ren_common.sdc > $(HANDOFF_MODEL_SDC)/sheave_ren_common.sdc
+	cp constraints/sheave_ren_func.sdc $(HANDOFF_MODEL_SDC)/sheave_ren_func.sdc
 	for corner in SS TT FF; do \
-	  CORNER=$$corner HANDOFF_DIR=$(HANDOFF) $(LAYOUT) -log $(HANDOFF)/$$corner.log flow/handoff.tcl > /dev/null 2>&1 \
-	    || { tail -20 $(HANDOFF)/$$corner.log; exit 1; }; \
+	  CORNER=$$corner HANDOFF_DIR=$(HANDOFF) HANDOFF_MODEL_SDC=$(HANDOFF_MODEL_SDC)/sheave_ren_func.sdc \
+	    $(LAYOUT) -log $(HANDOFF)/$$corner.log flow/handoff.tcl > /dev/null 2>&1 || { tail -20 $(HANDOFF)/$$corner.log; exit 1; }; \
 	  grep -h "^report:" $(HANDOFF)/$$corner.log; \
 	done
 	cp $(RUN)/final.gds $(HANDOFF)/sheave_ren.gds
+	cp $(RUN)/chains.txt $(HANDOFF)/sheave_ren_chains.txt
 	cp constraints/sheave_ren_common.sdc constraints/sheave_ren_func.sdc constraints/sheave_ren_shift.sdc $(HANDOFF)/
-	rm $(HANDOFF)/sheave_ren_func_views.sdc
 	@ls $(HANDOFF)
 
+# Timing models against flat timing of the final layout, and the clock arrival at each corner
+# Each corner's flat session and model session run alone, with the constraints that the models were written from.
+HANDOFF_COMPARE := $(HANDOFF)/compare
+COMPARE_CORNERS := SS FF
+COMPARE_ENV = COMPARE_SDC=$(HANDOFF_MODEL_SDC)/sheave_ren_func.sdc COMPARE_WORK=$(HANDOFF_COMPARE)
+.PHONY: handoff-compare case-handoff_compare
+handoff-compare: scripts/handoff_compare.tcl
+	@[ -f $(HANDOFF)/sheave_ren_SS.lib ] || { echo "handoff-compare: no views in $(HANDOFF), run make handoff first"; exit 1; }
+	@rm -rf $(HANDOFF_COMPARE)
+	@for corner in SS TT FF; do \
+	  scripts/run_check.sh handoff_compare $(HANDOFF_COMPARE)/flat_$$corner.log env $(COMPARE_ENV) COMPARE_VIEW=flat COMPARE_CORNER=$$corner \
+	    COMPARE_DB=$(RUN)/final.odb COMPARE_SPEF=$(HANDOFF)/sheave_ren_$$corner.spef $(LAYOUT) scripts/handoff_compare.tcl || exit 1; \
+	done
+	@for corner in $(COMPARE_CORNERS); do \
+	  scripts/run_check.sh handoff_compare $(HANDOFF_COMPARE)/model_$$corner.log env $(COMPARE_ENV) COMPARE_VIEW=model COMPARE_CORNER=$$corner \
+	    COMPARE_LIBERTY=$(HANDOFF)/sheave_ren_$$corner.lib COMPARE_NETLIST=$(HANDOFF)/sheave_ren.v \
+	    COMPARE_FLAT=$(HANDOFF_COMPARE)/flat_$$corner.txt $(LAYOUT) scripts/handoff_compare.tcl || exit 1; \
+	done
+	@echo "handoff-compare: tables in $(HANDOFF_COMPARE)/table_*.txt, clocks in $(HANDOFF_COMPARE)/clocks_*.txt"
+
+# The comparison must fail a model whose decode inputs have no setup arcs
+case-handoff_compare: tests/cases/handoff_compare_bad.py
+	@[ -f $(HANDOFF_COMPARE)/flat_SS.txt ] || { echo "case-handoff_compare: no $(HANDOFF_COMPARE)/flat_SS.txt, run make handoff-compare first"; exit 1; }
+	@mkdir -p $(HANDOFF)/cases
+	@python3 tests/cases/handoff_compare_bad.py $(HANDOFF)/sheave_ren_SS.lib $(HANDOFF)/cases/handoff_compare_bad.lib
+	@scripts/run_case.sh handoff_compare $(HANDOFF)/cases/handoff_compare.log "no Liberty value for decode setup" \
+	  env $(COMPARE_ENV) COMPARE_WORK=$(HANDOFF)/cases COMPARE_VIEW=model COMPARE_CORNER=SS COMPARE_LIBERTY=$(HANDOFF)/cases/handoff_compare_bad.lib \
+	  COMPARE_NETLIST=$(HANDOFF)/sheave_ren.v COMPARE_FLAT=$(HANDOFF_COMPARE)/flat_SS.txt $(LAYOUT) scripts/handoff_compare.tcl
+
 # Power and IR-drop reports at idle, half and full load, for chip integration
+# They read the layout with the hand-off parasitics at TT, so make handoff runs first.
 HANDOFF_POWER := $(HANDOFF)/power
+HANDOFF_SPEF := $(HANDOFF)/sheave_ren_TT.spef
+HANDOFF_CELLS := $(HANDOFF_POWER)/work/cells/kit_cells.v
 POWER_LOADS := idle half workload
-IR_WORK := $(OWN)/ir_report
+IR_WORK := $(HANDOFF_POWER)/work
 .PHONY: handoff-power case-ir_report
-handoff-power: $(OWN_CELLS) $(OWN_SPEF) $(MACRO_LIBS) signoff/sheave_ren.power.toml scripts/ir_report.tcl
+$(HANDOFF_CELLS): scripts/cell_models.py
+	python3 scripts/cell_models.py --platform $(PLATFORM_DIR) --output $@
+
+handoff-power: $(HANDOFF_CELLS) $(MACRO_LIBS) signoff/sheave_ren.power.toml scripts/ir_report.tcl
+	@[ -f $(HANDOFF_SPEF) ] || { echo "handoff-power: no $(HANDOFF_SPEF), run make handoff first"; exit 1; }
 	@mkdir -p $(HANDOFF_POWER) $(IR_WORK)
+	@rm -f $(HANDOFF_POWER)/*_figures.txt $(HANDOFF_POWER)/summary.txt
 	@echo "handoff-power: simulating the loads, log $(IR_WORK)/activity.log"
-	@python3 scripts/power_ratio.py --def $(OWN_DEF) $(OWN_NETLIST) --spef $(OWN_SPEF) --sdc constraints/sheave_ren_func.sdc \
-	  --cells $(OWN_CELLS) $(OWN_MACROS) --bench tb/bench.f --lanes $(LANES) --simulator $(OWN_SIMULATOR) \
+	@python3 scripts/power_ratio.py --def $(RUN)/final.def --netlist $(RUN)/final.v --spef $(HANDOFF_SPEF) --sdc constraints/sheave_ren_func.sdc \
+	  --cells $(HANDOFF_CELLS) $(OWN_MACROS) --bench tb/bench.f --lanes $(LANES) --simulator $(OWN_SIMULATOR) \
 	  --openroad "$(OWN_OPENROAD)" --work $(IR_WORK)/activity --keep-activity > $(IR_WORK)/activity.log 2>&1 || true
 	@for load in $(POWER_LOADS); do \
 	  grep -q "^power_ratio: $$load: power report in" $(IR_WORK)/activity.log || \
 	    { echo "handoff-power: the $$load run gave no activity, see $(IR_WORK)/activity.log"; exit 1; }; done
 	@for load in $(POWER_LOADS); do \
-	  scripts/run_check.sh ir_report $(IR_WORK)/$$load.log env IR_RUN=$$load IR_DEF=$(OWN_DEF) IR_SPEF=$(OWN_SPEF) \
+	  scripts/run_check.sh ir_report $(IR_WORK)/$$load.log env IR_RUN=$$load IR_DEF=$(RUN)/final.def IR_SPEF=$(HANDOFF_SPEF) \
 	    IR_SDC=constraints/sheave_ren_func.sdc IR_VCD=$(IR_WORK)/activity/$$load.vcd IR_SOURCES=signoff/sheave_ren.power.toml \
 	    IR_SCOPE=power_trace_top/bench/dut IR_REPORTS=$(HANDOFF_POWER) IR_WORK=$(IR_WORK) $(OWN_OPENROAD) scripts/ir_report.tcl || exit 1; \
 	done
+	@scripts/run_check.sh ir_report $(IR_WORK)/summary.log env IR_RUN=summary IR_LOADS="$(POWER_LOADS)" IR_REPORTS=$(HANDOFF_POWER) \
+	  $(OWN_OPENROAD) scripts/ir_report.tcl
 	@rm -f $(IR_WORK)/activity/*.vcd
 
 # The IR report must fail a feed-point list without VSS

@@ -65,10 +65,71 @@ proc worst_place {fields} {
     return "$instance/$terminal on $layer at ($x, $y) um"
 }
 
+# Read the figures that a load run wrote, as a dictionary
+proc read_figures {path} {
+    set figures [dict create]
+    foreach line [split [string trim [read_text $path]] \n] {
+        if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} {
+            check_fail - "$path: unparsed line: $line"
+        }
+        dict set figures {*}$line
+    }
+    foreach name {cells_mw srams_mw total_mw VDD_drop_mv VSS_drop_mv VDD_drop_pct VSS_drop_pct} {
+        if {![dict exists $figures $name]} { check_fail - "$path: no figure $name" }
+    }
+    return $figures
+}
+
+# Sum up the loads: power, both ratios over full load, and the drop at the requirements' point
+proc write_summary {loads report_dir} {
+    set full [lindex $loads end]
+    foreach load $loads { set figures($load) [read_figures $report_dir/${load}_figures.txt] }
+    set full_cells [dict get $figures($full) cells_mw]
+    set full_total [dict get $figures($full) total_mw]
+    if {$full_cells <= 0.0 || $full_total <= 0.0} { check_fail - "no power at full load ($full)" }
+    set lines [list \
+        "Power and static IR drop of sheave_ren at TT, for chip integration" \
+        "This is a hand-off report, not a sign-off check: it judges no limit." \
+        "Figures marked * rest on the typical-only SRAM models and are estimates." \
+        "" \
+        [format "%-10s %12s %12s %12s %12s %12s %10s %10s" load "cells (mW)" "SRAMs (mW)*" "total (mW)*" \
+             "cells/full" "total/full*" "VDD drop*" "VSS drop*"]]
+    foreach load $loads {
+        set row $figures($load)
+        lappend lines [format "%-10s %12.3f %12.3f %12.3f %11.1f%% %11.1f%% %9.2f%% %9.2f%%" $load \
+            [dict get $row cells_mw] [dict get $row srams_mw] [dict get $row total_mw] \
+            [expr {100.0 * [dict get $row cells_mw] / $full_cells}] [expr {100.0 * [dict get $row total_mw] / $full_total}] \
+            [dict get $row VDD_drop_pct] [dict get $row VSS_drop_pct]]
+        progress [format "%s: cells %.3f mW, SRAMs %.3f mW, total %.3f mW, cells/full %.1f%%, total/full %.1f%%, VDD %.2f%%, VSS %.2f%%" \
+            $load [dict get $row cells_mw] [dict get $row srams_mw] [dict get $row total_mw] \
+            [expr {100.0 * [dict get $row cells_mw] / $full_cells}] [expr {100.0 * [dict get $row total_mw] / $full_total}] \
+            [dict get $row VDD_drop_pct] [dict get $row VSS_drop_pct]]
+    }
+
+    # Scale the full-load drop to 1.25 times full-load power
+    # The grid is resistive and each cell draws its power over the fixed supply, so static drop is linear in current.
+    set scale 1.25
+    lappend lines "" "At $scale times full-load power, the requirements' 3% point, scaled from the $full run:"
+    set figure {}
+    foreach net {VDD VSS} {
+        set drop_mv [expr {$scale * [dict get $figures($full) ${net}_drop_mv]}]
+        set drop_pct [expr {$scale * [dict get $figures($full) ${net}_drop_pct]}]
+        lappend lines [format "  %s  %.2f mV, %.2f%% of the supply*" $net $drop_mv $drop_pct]
+        progress [format "%s at %.2f times full-load power: %.2f mV, %.2f%%, scaled from %s since static drop is linear in current" \
+                      $net $scale $drop_mv $drop_pct $full]
+        lappend figure [format "%s=%.2f%%" $net $drop_pct]
+    }
+    lappend lines "Static drop is linear in current, so these are the $full drops times $scale." ""
+    write_text $report_dir/summary.txt [join $lines \n]
+    progress "summary in $report_dir/summary.txt"
+    check_pass "summary at ${scale}x [join $figure ,]"
+}
+
 run_check ir_report {
     set run $::env(IR_RUN)
     set nets {VDD VSS}
     set supply 0.7
+    if {$run eq "summary"} { write_summary $::env(IR_LOADS) $::env(IR_REPORTS) }
 
     # Read the feed points before the layout, so that a bad file fails early
     set sources [input_file IR_SOURCES]
@@ -163,13 +224,14 @@ run_check ir_report {
         "" \
         "Standard cells, from the activity (the SRAM rows stay empty here):" \
         $table \
-        "SRAMs, at the specification's power when enabled every cycle, scaled by the share of time that ce_in is high:" \
+        "SRAMs, at the specification's power when enabled every cycle, scaled by the share of time that ce_in is high." \
+        "The SRAM figures and the total rest on the typical-only SRAM models and are estimates." \
         [format "  %-16s %5s  %10s  %12s  %10s" macro count "full power" "ce_in high" power] \
         {*}$macro_lines \
         "" \
         [format "Standard cells %9.3f mW" [expr {1e3 * $cell_watts}]] \
-        [format "SRAMs          %9.3f mW" [expr {1e3 * $macro_watts}]] \
-        [format "Total          %9.3f mW" [expr {1e3 * $total_watts}]] \
+        [format "SRAMs          %9.3f mW, estimate" [expr {1e3 * $macro_watts}]] \
+        [format "Total          %9.3f mW, estimate" [expr {1e3 * $total_watts}]] \
         ""] \n]
     progress [format "%s: power %.3f mW (standard cells %.3f, SRAMs %.3f), report in %s" \
                   $run [expr {1e3 * $total_watts}] [expr {1e3 * $cell_watts}] [expr {1e3 * $macro_watts}] $power_report]
@@ -183,6 +245,8 @@ run_check ir_report {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set figures {}
+    set figure_lines [list [format "cells_mw %.4f" [expr {1e3 * $cell_watts}]] [format "srams_mw %.4f" [expr {1e3 * $macro_watts}]] \
+                          [format "total_mw %.4f" [expr {1e3 * $total_watts}]]]
     set_pdnsim_net_voltage -net VDD -voltage $supply
     foreach net $nets {
         set db_net [$block findNet $net]
@@ -238,6 +302,7 @@ run_check ir_report {
         write_text $report_dir/${run}_$net.txt [join [list \
             "Static IR drop of $net in sheave_ren, $run run, at TT, for chip integration" \
             "This is a hand-off report, not a sign-off check: it judges no limit." \
+            "The drop counts the SRAM power, which rests on the typical-only SRAM models, so it is an estimate." \
             "" \
             "Supply:        $supply V at TT" \
             [format "Power:         %.3f mW (standard cells %.3f, SRAMs %.3f)" [expr {1e3 * $total_watts}] [expr {1e3 * $cell_watts}] [expr {1e3 * $macro_watts}]] \
@@ -254,6 +319,8 @@ run_check ir_report {
             ""] \n]
         progress [format "%s: %s worst drop %.2f mV, %.2f%% of %.1f V, at %s" $run $net $drop_mv $drop_pct $supply $where]
         lappend figures [format "%s=%.2f%%" $net $drop_pct]
+        lappend figure_lines [format "%s_drop_mv %.4f" $net $drop_mv] [format "%s_drop_pct %.4f" $net $drop_pct]
     }
+    write_text $report_dir/${run}_figures.txt "[join $figure_lines \n]\n"
     check_pass "$run [join $figures ,]"
 }
