@@ -1,41 +1,206 @@
 Sheave-REN integration notes
 ============================
 
-These notes are for you if you place ``sheave_ren`` in the core. The
+These notes are for you if you place ``sheave_ren`` in the core. The block is
+one flat level in ASAP7 at 1.11 GHz, with eight lanes and 24 SRAM macros. The
 Sheave-REN interface document specifies the behaviour at the ports. This page
-covers what the core around the block must provide.
+covers the outline, power, clocks and timing that the core must match, what
+the core must provide, and the hand-off views.
 
-Placement and pins
-------------------
+Every figure on this page comes from run handoff-1.0 (Sheave-REN runs, Hand-off
+views), whose final layout is that of commit 20f429c. The views were written
+by ``make handoff`` on commit 2e000fa, and each section names the make target
+and the commit of its figures.
 
-The block is about 142 um wide and 212 um tall. Decode connects on the west
-edge, dispatch on the east edge, commit and redirect on the north edge, and the
-register port, scan, ``clk`` and ``rst_n`` on the south edge, with ``clk`` and
-``rst_n`` near its middle. Lane pins follow lane order, lane 0 at the north
-end of the west and east edges. Signals use M1 to M7. M8 and M9 carry only
-power, so route nothing of the core over the block on those layers.
+Outline and pins
+----------------
+
+The die is 142.074 um wide and 211.950 um tall (30,112.6 um2), with the core
+1.08 um inside each edge. The abstract is a block of that size whose pins lie
+on its edges. It blocks M1 to M7 over the whole block and leaves M8 and M9 to
+the supplies, whose straps are the pins ``VDD`` and ``VSS`` on both layers.
+Route nothing of the core over the block on M1 to M7, and only the supply on
+M8 and M9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Edge
+     - Layers
+     - Order
+   * - Decode
+     - ``dec_*``
+     - west
+     - M4
+     - ``dec_valid`` and ``dec_ready`` at the north end, then lane 0 to
+       lane 7 from north to south
+   * - Dispatch
+     - ``dsp_*``, ``dsp_credit``
+     - east
+     - M4 and M6, alternating
+     - ``dsp_valid``, ``dsp_credit`` and ``dsp_group`` at the north end,
+       then lane 0 to lane 7 from north to south
+   * - Commit and redirect
+     - ``cmt_*``, ``rdr_*``
+     - north
+     - M5
+     - commit lane 0 to lane 7 from west to east, the redirect ports
+       between lanes 3 and 4
+   * - Register port
+     - ``reg_*``, with ``reg_clk`` and ``reg_rst_n``
+     - south, west half
+     - M5
+     - ``reg_clk`` and ``reg_rst_n`` at the west end
+   * - Core clock and reset
+     - ``clk``, ``rst_n``
+     - south, middle
+     - M5
+     - ``clk`` at x = 70.5 um, ``rst_n`` at 71.5 um
+   * - Scan
+     - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+     - south, east half
+     - M5
+     - ``scan_en`` and ``scan_mode``, then the pairs ``scan_in[i]`` and
+       ``scan_out[i]`` from chain 0 to chain 15, west to east
+   * - Supplies
+     - ``VDD``, ``VSS``
+     - over the block
+     - M8 and M9
+     - straps 2 um wide, each net every 7.14 um, the two nets 3.57 um
+       apart, M9 running north to south and M8 east to west
 
 Power
 -----
 
-Feed VDD and VSS from bumps on a 50 um array over the block, the two nets
-offset by 25 um. The block's grid ends in wide M8 and M9 straps under the
-bumps. The requirements allow 3% static drop at 1.25 times full-load power,
-which the block meets on its own grid with its own bumps. In a hierarchy the
-drop of the levels adds, so give the block its share of the core's budget.
+The grid expects the bumps of each net on a 50 um array, the two arrays offset
+by 25 um in x and y, with pads 16 um across. Each bump lands on an M9 strap of
+its own net. Sign-off's feed points, three on each bump's strap at its
+centre and 8 um to either side, put the bump centres at these places.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Bump columns (x)
+     - Bump rows (y)
+     - Bumps
+   * - ``VDD``
+     - 27.866, 77.867 and 127.868 um
+     - 33, 83, 133 and 183 um
+     - 12
+   * - ``VSS``
+     - 2.866, 52.867 and 102.868 um
+     - 8, 58, 108, 158 and 208 um
+     - 15
+
+The requirements allow 3% static drop at 1.25 times full-load power. The
+block's own grid, from these bumps down to the cells, takes the share in the
+power table below: at 1.25 times full load it drops 1.77% on ``VDD`` and
+1.91% on ``VSS``. The drops of the levels add, so the bumps, package and
+supply above the block may take only the rest, 1.23% on ``VDD`` and 1.09%
+on ``VSS`` at the block's bumps. These figures count the SRAM power, which
+rests on the typical-only SRAM models, so they are estimates.
 
 Clocks and resets
 -----------------
 
 ``clk`` runs at 1.11 GHz and ``reg_clk`` at 200 MHz, asynchronous to each
 other. Drive both from the core's trees with no gating in front of the block.
-The block balances its own registers and macros to its clock pin.
+The block balances its own registers and macros to its clock pin, so the
+timing models hold its insertion delay.
+
+.. list-table:: Insertion delay at the flops, in ps
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` earliest
+     - ``clk`` mean
+     - ``clk`` latest
+     - ``reg_clk`` earliest
+     - ``reg_clk`` mean
+     - ``reg_clk`` latest
+   * - SS
+     - 247.3
+     - 325.7
+     - 364.7
+     - 64.6
+     - 75.8
+     - 76.5
+   * - TT
+     - 185.5
+     - 239.2
+     - 266.8
+     - 49.6
+     - 57.9
+     - 58.5
+   * - FF
+     - 150.0
+     - 189.8
+     - 210.6
+     - 41.0
+     - 47.8
+     - 48.4
+
+The port registers are the flops at the end of a path from an input port or
+at the start of a path to an output port. Their skew is the spread of their
+clock arrival. The figure in brackets is the largest distance of one of them
+from the mean arrival of all flops of the clock, which the port budgets count
+from.
+
+.. list-table:: Skew at the port registers, in ps
+   :header-rows: 1
+
+   * - Interface
+     - Flops
+     - SS
+     - TT
+     - FF
+   * - Decode
+     - 1,045
+     - 43.2 (33.3)
+     - 29.3 (24.2)
+     - 25.9 (20.2)
+   * - Dispatch
+     - 1,218
+     - 37.8 (20.0)
+     - 28.0 (16.0)
+     - 24.9 (15.1)
+   * - Commit and redirect
+     - 260
+     - 39.8 (21.9)
+     - 27.4 (14.1)
+     - 20.4 (11.7)
+   * - Register port
+     - 78
+     - 1.4 (0.7)
+     - 1.1 (0.6)
+     - 1.0 (0.6)
+   * - Scan, chains 0 to 14
+     - 30
+     - 43.2 (32.5)
+     - 30.2 (22.0)
+     - 22.3 (16.3)
+   * - Scan, chain 15
+     - 2
+     - 0.2 (0.7)
+     - 0.3 (0.5)
+     - 0.3 (0.4)
+
+Both tables come from run handoff-1.0, ``make handoff-compare``, commit
+2e000fa. Its flat session at each corner, one corner a session, reads the
+final layout with that corner's hand-off SPEF and the model constraints, and
+takes each flop's clock arrival with ``get_property PIN arrival_max_rise``
+(``arrival_min_rise`` for the earliest), derates included. The SRAMs' clock
+pins are left out, and the port registers are found by
+``find_timing_paths`` from the input ports and to the output ports.
 
 Both resets are asynchronous inputs with their own synchronisers. Hold
 ``rst_n`` low for at least 16 ``clk`` cycles and ``reg_rst_n`` for at least 4
-``reg_clk`` cycles. The reorder buffer and dispatch must be reset with
-``rst_n``, because the block returns its credits and tags to their reset
-values.
+``reg_clk`` cycles (Sheave-REN interface, Resets). The reorder buffer and
+dispatch must be reset with ``rst_n``, because the block returns its credits
+and tags to their reset values.
 
 Timing at the ports
 -------------------
@@ -44,54 +209,404 @@ Port budgets count from the mean clock arrival at the block's registers. The
 block takes decode inputs 405 ps into the cycle, commit and redirect inputs
 495 ps into it and the credit 450 ps into it, and it drives dispatch outputs
 and ``dec_ready`` 450 ps before the next edge. The register port uses 40% of
-the ``reg_clk`` period in each direction.
+the ``reg_clk`` period in each direction. In ``func`` the scan ports have 40%
+of the period of their chain's clock, and in ``shift`` every port has 40% of
+the 10 ns shift period (Sheave-REN interface, Scan and test).
+
+At the core you time the block with its timing models. Their arcs count from
+the clock edge at the block's clock pins and hold the block's insertion
+delay, so your tree's latency to those pins is all that the core adds. The
+setup and hold arcs also hold the block's derates. The clock-to-output arcs
+carry none, so your timer's derate applies to them as the block's own
+constraints apply it to its cells. Each model has a late and an early
+clock-to-output arc, so hold at the core's registers sees the block's early
+outputs.
+
+Models against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This table compares the timing models with flat timing of the final layout at
+SS and FF. Each value is the worst over the interface's ports. Setup and hold
+are what the model's arc must give for the slack that flat timing finds, and
+clock to output is the arrival at the port from the edge at ``clk``. The
+model is timed in a wrapper under the same constraints that it was written
+from, and the difference is the model's value less the flat one.
+
+.. list-table:: Models against flat timing, in ps
+   :header-rows: 1
+
+   * - Interface
+     - Quantity
+     - SS model
+     - SS flat
+     - SS difference
+     - FF model
+     - FF flat
+     - FF difference
+   * - Decode
+     - setup
+     - 101.5
+     - 101.5
+     - +0.0
+     - 63.0
+     - 63.0
+     - +0.0
+   * - Decode
+     - hold
+     - 250.6
+     - 250.6
+     - +0.0
+     - 150.6
+     - 150.6
+     - +0.0
+   * - Decode
+     - clock to output, late
+     - 674.5
+     - 673.8
+     - +0.6
+     - 394.4
+     - 394.1
+     - +0.3
+   * - Decode
+     - clock to output, early
+     - 546.8
+     - 546.8
+     - +0.0
+     - 319.2
+     - 319.2
+     - +0.0
+   * - Dispatch
+     - setup
+     - 2.6
+     - 2.6
+     - +0.0
+     - -7.2
+     - -7.2
+     - +0.0
+   * - Dispatch
+     - hold
+     - 127.0
+     - 127.0
+     - +0.0
+     - 80.7
+     - 80.7
+     - +0.0
+   * - Dispatch
+     - clock to output, late
+     - 705.2
+     - 704.1
+     - +1.1
+     - 410.1
+     - 409.7
+     - +0.4
+   * - Dispatch
+     - clock to output, early
+     - 411.2
+     - 411.4
+     - -0.2
+     - 223.3
+     - 223.3
+     - +0.0
+   * - Commit and redirect
+     - setup
+     - -4.5
+     - -4.5
+     - +0.0
+     - -1.4
+     - -1.4
+     - +0.0
+   * - Commit and redirect
+     - hold
+     - 223.2
+     - 223.2
+     - +0.0
+     - 140.4
+     - 140.4
+     - +0.0
+   * - Register port
+     - setup
+     - 342.2
+     - 342.2
+     - +0.0
+     - 165.1
+     - 165.1
+     - +0.0
+   * - Register port
+     - hold
+     - 23.3
+     - 23.3
+     - +0.0
+     - 22.8
+     - 22.8
+     - +0.0
+   * - Register port
+     - clock to output, late
+     - 300.5
+     - 300.1
+     - +0.4
+     - 148.1
+     - 147.9
+     - +0.2
+   * - Register port
+     - clock to output, early
+     - 211.8
+     - 211.9
+     - +0.0
+     - 111.8
+     - 111.8
+     - +0.0
+   * - Scan, chains 0 to 14
+     - setup
+     - -98.3
+     - -98.3
+     - +0.0
+     - -74.0
+     - -74.0
+     - +0.0
+   * - Scan, chains 0 to 14
+     - hold
+     - 228.2
+     - 228.2
+     - +0.0
+     - 146.1
+     - 146.1
+     - +0.0
+   * - Scan, chains 0 to 14
+     - clock to output, late
+     - 600.7
+     - 600.0
+     - +0.6
+     - 317.9
+     - 317.7
+     - +0.2
+   * - Scan, chains 0 to 14
+     - clock to output, early
+     - 410.8
+     - 411.0
+     - -0.3
+     - 230.1
+     - 230.2
+     - -0.1
+   * - Scan, chain 15
+     - setup
+     - 73.5
+     - 73.5
+     - +0.0
+     - 23.5
+     - 23.5
+     - +0.0
+   * - Scan, chain 15
+     - hold
+     - -10.5
+     - -10.5
+     - +0.0
+     - 7.6
+     - 7.6
+     - +0.0
+   * - Scan, chain 15
+     - clock to output, late
+     - 315.6
+     - 315.2
+     - +0.4
+     - 160.1
+     - 160.0
+     - +0.2
+   * - Scan, chain 15
+     - clock to output, early
+     - 268.8
+     - 269.0
+     - -0.2
+     - 138.9
+     - 138.9
+     - +0.0
+
+The table comes from run handoff-1.0, ``make handoff-compare``, commit
+2e000fa, and is in ``handoff/compare/table_SS.txt`` and ``table_FF.txt``. The
+models follow flat timing to within 1.1 ps, the late clock-to-output arcs
+being the slightly pessimistic ones.
 
 Test
 ----
 
-In scan shift, drive both clocks at 100 MHz with ``scan_en`` and
-``scan_mode`` high. There are 16 chains. Chain 15 holds the ``reg_clk``
-domain and is clocked by ``reg_clk``, the others by ``clk``. The kit's scan
-flop has only an inverting output, so a chain's output is the complement of
-what was shifted in wherever its length is odd. Memory BIST runs in functional
-mode through register CONTROL.
+In scan shift, drive both clocks at 100 MHz from their ports, with
+``scan_en`` and ``scan_mode`` high and both resets held inactive. There are
+16 chains. Chain 15 holds the ``reg_clk`` domain, 80 flops, and is clocked
+by ``reg_clk``. Chains 0 to 14 are clocked by ``clk``: chains 0, 5 and 10
+hold 730 flops and the others 731, so a full load takes 731 shifts. The kit's
+scan flop has only an inverting output, so a chain's output is the
+complement of what was shifted in wherever its length is odd, which is every
+chain of 731 flops. The hand-off's chain list gives each flop's chain,
+position and inversion. For capture, drop ``scan_en`` with ``scan_mode``
+still high, which passes the reset ports straight through the synchronisers
+and holds the register port's handshake idle (Sheave-REN interface, Scan and
+test).
+
+Memory BIST runs in functional mode. You start it by writing 1 to
+CONTROL[1] over the register port. ``dec_ready`` then falls, the groups in
+flight must commit, and March C- runs on every macro for about 700 cycles.
+You read the result in STATUS and BIST_FAIL (Sheave-REN interface, Memory
+BIST and Register port).
+
+What the core must provide
+--------------------------
+
+- Both clocks, ungated, and both resets for their minimum lengths, with the
+  reorder buffer and dispatch reset with ``rst_n`` (Sheave-REN interface,
+  Resets).
+- Decode holds an offered group stable until it is accepted (Sheave-REN
+  interface, Decode link).
+- Dispatch returns one credit for every group that it takes off the link,
+  including groups that it discards after a redirect, and the block starts
+  with eight (Sheave-REN interface, Dispatch link and credits).
+- The reorder buffer commits in program order with the records and the
+  group-end marks that the interface document gives (Sheave-REN interface,
+  Commit).
+- A redirect names the mispredicted op by group tag and lane, or is a flush,
+  and may arrive in any cycle (Sheave-REN interface, Redirect and flush, and
+  Where requests meet).
+- The register port follows the four-phase handshake (Sheave-REN interface,
+  Register port).
+- Scan and BIST follow the sequences above, with the tester holding the
+  resets inactive during shift.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views that chip integration uses: the GDS, the
-LEF abstract, Liberty at each corner, the scan-inserted netlist, SPEF and the
-SDC of each mode. ``make handoff-power`` adds power and static IR-drop reports
-at idle, half and full load, from the testbench's activity on the final
-layout at TT. The IR-drop figures rest on the block's own bumps and the
-specification's SRAM power, so they are estimates for the block alone.
-
-The reports of ``make handoff-power`` on the final layout of commit 0961567,
-run from commit ea718bb, give these figures.
+``make handoff`` builds every view but the power reports into the run
+folder's ``handoff/``, from the final layout. Use ``THREADS=4`` and the
+``RUN`` of your build.
 
 .. list-table::
    :header-rows: 1
 
-   * - Load
-     - Power (mW)
-     - SRAMs (mW)
-     - Worst drop, VDD
-     - Worst drop, VSS
-   * - Idle
-     - 2.9
-     - 0.0
-     - 0.53%
-     - 0.53%
-   * - Four ops a cycle
-     - 57.6
-     - 32.0
-     - 1.20%
-     - 1.09%
-   * - Full load
-     - 76.6
-     - 32.0
-     - 1.38%
-     - 1.54%
+   * - View
+     - File
+     - Made by
+   * - Merged GDS
+     - ``sheave_ren.gds``
+     - ``make handoff``, from ``make gds``. The SRAM cells are empty, since
+       the kit ships no layout for them; merge their layouts in the core.
+   * - LEF abstract
+     - ``sheave_ren.lef``
+     - ``make handoff``, in the TT session
+   * - Timing models at SS, TT and FF
+     - ``sheave_ren_SS.lib``, ``sheave_ren_TT.lib``, ``sheave_ren_FF.lib``
+     - ``make handoff``, each in a session with one corner loaded, timed on
+       the SPEF of that corner and the functional constraints without
+       ``set_driving_cell``, which are kept in ``model_sdc/``
+   * - Parasitics at SS, TT and FF
+     - ``sheave_ren_SS.spef``, ``sheave_ren_TT.spef``,
+       ``sheave_ren_FF.spef``
+     - ``make handoff``. The kit has one set of extraction rules, so the
+       three files agree but for 89 of their 7.1 million lines, which
+       differ by under 2%.
+   * - Scan-inserted netlist of the final layout
+     - ``sheave_ren.v``
+     - ``make handoff``, the same netlist as ``final.v``, without fill
+   * - Scan chain list
+     - ``sheave_ren_chains.txt``
+     - ``make handoff``, from the scan stitching
+   * - Constraints of ``func`` and ``shift``
+     - ``sheave_ren_func.sdc``, ``sheave_ren_shift.sdc``, with
+       ``sheave_ren_common.sdc``
+     - ``make handoff``. They source the sign-off command's ``sdc.tcl``
+       (``/opt/signoff/sdc.tcl``), which sets the port budgets' reference
+       pin.
+   * - Models against flat timing, clock arrival
+     - ``compare/table_*.txt``, ``compare/clocks_*.txt``
+     - ``make handoff-compare``, after ``make handoff``
+   * - Power and IR-drop reports
+     - ``power/*_power.txt``, ``power/*_VDD.txt``, ``power/*_VSS.txt``,
+       ``power/summary.txt``
+     - ``make handoff-power``, after ``make handoff``, about 21
+       minutes
 
-These are the project's own figures at TT. Sign-off's own power figure for
-the full-load workload is 78.1 mW, and its IR check reads 1.31% and 1.49%.
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+``make handoff-power`` simulates the bench's idle, half-load (four ops a
+cycle) and full-load runs on the final netlist, and reads their activity on
+the final layout at TT with the hand-off TT parasitics. Each SRAM draws the
+specification's power, 1.5 mW for a ``fakeram_32x46`` and 1.0 mW for a
+``fakeram7_64x28`` when enabled every cycle, scaled by the share of cycles
+that its enable is high. The grid analysis feeds each net from the bump
+points above.
+
+.. list-table:: Power and static drop at TT
+   :header-rows: 1
+
+   * - Load
+     - Standard cells
+     - SRAMs (estimate)
+     - Total (estimate)
+     - Cells over full load
+     - Total over full load (estimate)
+     - Drop of ``VDD`` (estimate)
+     - Drop of ``VSS`` (estimate)
+   * - Idle
+     - 2.850 mW
+     - 0.000 mW
+     - 2.850 mW
+     - 6.4%
+     - 3.7%
+     - 4.99 mV, 0.71%
+     - 3.85 mV, 0.55%
+   * - Four ops a cycle
+     - 25.876 mW
+     - 32.000 mW
+     - 57.876 mW
+     - 58.0%
+     - 75.5%
+     - 8.53 mV, 1.22%
+     - 7.67 mV, 1.10%
+   * - Full load
+     - 44.632 mW
+     - 32.000 mW
+     - 76.632 mW
+     - 100%
+     - 100%
+     - 9.88 mV, 1.41%
+     - 10.67 mV, 1.52%
+   * - 1.25 times full load, scaled
+     - 55.790 mW
+     - 40.000 mW
+     - 95.790 mW
+     -
+     -
+     - 12.36 mV, 1.77%
+     - 13.33 mV, 1.91%
+
+The table comes from run handoff-1.0, ``make handoff-power``, commit
+2e000fa. Figures marked as estimates rest on the typical-only SRAM
+models. The requirements' ratios are those of standard-cell power. The drop
+at 1.25 times full load is the full-load drop times 1.25, since static drop
+is linear in current. These are the project's own figures for the core's
+budgets. Sign-off computes its own power and drop, and those judge the
+limits.
+
+Known weaknesses
+----------------
+
+- The free list picks the lowest free registers and at most 288 are live,
+  so no bench run hands out a register above p352, and no legal traffic that
+  was tried does. The allocation of p353 to p383 is therefore never
+  exercised. The stall run checks that every register up to p336 is handed
+  out, a reach measured on this RTL rather than derived from the
+  specification. Lone commits reach the clock gates of 22 of the 24 groups
+  of 16 registers, every group up to p351.
+- Seven mutants survive sign-off's mutant check. Three hold a free-list
+  group's clock gate open, which only the project's check ``gate_idle``
+  shows, by the gated clocks that pulse while the block is idle. Two change
+  BIST-only state that no port shows, one removes a synchroniser reset that
+  a legal reset has already cleared, and one forces an in-flight term that
+  GROUP_LIMIT already implies.
+- The SRAM models are typical only, so SRAM power, total power and every IR
+  drop are estimates, and the SRAM timing at SS and FF is the typical view
+  with twice the derate.
+- The SRAM cells of the GDS are empty.
+- The timing models give ``rst_n`` and ``reg_rst_n`` setup arcs to the
+  clocks, where the block bounds both resets by ``set_max_delay`` and
+  releases them through its synchronisers. Bound them at the core as
+  asynchronous inputs rather than timing them to an edge.
+- The timing models are of ``func`` alone. Time scan shift at the core with
+  the ``shift`` constraints on the flat netlist and SPEF.
