@@ -397,5 +397,5 @@ case-ir_report:
 	  IR_WORK=$(OWN)/cases/ir_report $(OWN_OPENROAD) scripts/ir_report.tcl
 
 # Small picture of the placed design for the README
-readme-picture: $(RUN)/reports/placed.png
-	convert $< -resize 440x -colors 64 doc/images/placed.png
+readme-picture: $(RUN)/reports/final.png
+	convert $< -resize 440x -colors 64 doc/images/final.png
