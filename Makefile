@@ -396,6 +396,6 @@ case-ir_report:
 	  env IR_RUN=case IR_SOURCES=tests/cases/ir_report_no_vss.power.toml IR_REPORTS=$(OWN)/cases/ir_report \
 	  IR_WORK=$(OWN)/cases/ir_report $(OWN_OPENROAD) scripts/ir_report.tcl
 
-# Small picture of the placed design for the README
+# Small picture of the final layout for the README
 readme-picture: $(RUN)/reports/final.png
 	convert $< -resize 440x -colors 64 doc/images/final.png
