@@ -234,6 +234,17 @@ decided something follows the table.
      - 0
      - 111,111
      - 139.9 x 209.8
+   * - signoff-9
+     - f24ebc5
+     - 8
+     - clean rebuild, whole sign-off, PASS
+     - +9.1
+     - 0
+     - +9.0
+     - 1,243
+     - 0
+     - 110,686
+     - 139.9 x 209.8
 
 Records
 -------
@@ -249,3 +260,5 @@ Records
   clock gating that meets both power ratios.
 - Free-list reach: how high the free list hands out registers under legal
   traffic, and the bench runs that now check it.
+- Closure: the register bridge's gate enables and the port budgets in both
+  modes, which took the block from SIGNOFF OPEN to SIGNOFF PASS.
