@@ -209,14 +209,16 @@ or DEP would let that group write its snapshot during the test.
 Clocks and resets
 -----------------
 
-``clk`` feeds one tree of about 11,000 flops, about 510 clock gates (most of
+``clk`` feeds one tree of about 11,000 flops, about 640 clock gates (most of
 them inferred by synthesis from register enables, at most 64 register bits a
-gate) and the 24 macro clock pins. The macros hang on the register tree, not on a tree of their
-own, each behind a buffer of its own beside the nearest leaf buffer, because
-one macro's clock pin loads as much as a whole leaf of flops. ``reg_clk`` has a small tree of its own. There are no generated or
-divided clocks. The tree has about 390 ps of insertion at SS and under 30 ps of
-skew at the port registers. The clock-pin slew limit of the SDC holds at every
-corner, so the tree is built to meet it at the slow corner.
+gate) and the 24 macro clock pins. The macros hang on the register tree, not
+on a tree of their own, each behind a buffer of its own beside the nearest
+leaf buffer, because one macro's clock pin loads as much as a whole leaf of
+flops. ``reg_clk`` has a small tree of its own. There are no generated or
+divided clocks. The tree has about 340 ps of mean insertion at SS, and the
+port registers lie within 45 ps (5% of the period) of the mean arrival, from
+which the port budgets count. The clock-pin slew limit of the SDC holds at
+every corner, so the tree is built to meet it at the slow corner.
 
 Clock gating
 ~~~~~~~~~~~~
