@@ -200,8 +200,9 @@ or layout run that covers it. The state of each run is in the README.
        neither gate's enable takes ``scan_mode``. No clock gate's functional
        enable may be constant in either mode.
      - Flow check ``clock_gates:enable`` in both modes, ``constrained`` in
-       the whole sign-off run, and ``test=regport``, ``test=reset_reg``,
-       ``test=reset_core`` and ``test=reset_both`` on the RTL and netlists.
+       the whole sign-off run signoff-9, and ``test=regport``,
+       ``test=reset_reg``, ``test=reset_core`` and ``test=reset_both`` on the
+       RTL and netlists in the same run.
    * - L2
      - The specification gave the functional ports no budget in ``shift``
        and the scan ports none in ``func``, yet every port needs a delay in
@@ -209,4 +210,4 @@ or layout run that covers it. The state of each run is in the README.
      - minor
      - Every port has a budget in both modes, 40% of the period of the
        clock that it is timed to (Timing budget).
-     - ``sdc`` and ``constrained`` in the whole sign-off run.
+     - ``sdc`` and ``constrained`` in the whole sign-off run signoff-9.
