@@ -7,10 +7,9 @@ Sheave-REN interface document specifies the behaviour at the ports. This page
 covers the outline, power, clocks and timing that the core must match, what
 the core must provide, and the hand-off views.
 
-Every figure on this page comes from run handoff-1.0 (Sheave-REN runs, Hand-off
-views), whose final layout is that of commit 20f429c. The views were written
-by ``make handoff`` on commit 2e000fa, and each section names the make target
-and the commit of its figures.
+Every figure on this page comes from run release-1.0 on commit eb9e604
+(Sheave-REN runs, Release 1.0), from a clean clone, and each section names
+the make target of its figures.
 
 Outline and pins
 ----------------
@@ -188,13 +187,16 @@ from.
      - 0.3 (0.5)
      - 0.3 (0.4)
 
-Both tables come from run handoff-1.0, ``make handoff-compare``, commit
-2e000fa. Its flat session at each corner, one corner a session, reads the
+Both tables come from run release-1.0, ``make handoff-compare``, commit
+eb9e604. Its flat session at each corner, one corner a session, reads the
 final layout with that corner's hand-off SPEF and the model constraints, and
 takes each flop's clock arrival with ``get_property PIN arrival_max_rise``
 (``arrival_min_rise`` for the earliest), derates included. The SRAMs' clock
 pins are left out, and the port registers are found by
 ``find_timing_paths`` from the input ports and to the output ports.
+Sign-off's own port-skew check, which counts its arrivals in its own way,
+gives 31.6 ps at SS for the ``clk`` port registers in the same run, against
+its limit of 45 ps.
 
 Both resets are asynchronous inputs with their own synchronisers. Hold
 ``rst_n`` low for at least 16 ``clk`` cycles and ``reg_rst_n`` for at least 4
@@ -420,8 +422,8 @@ from, and the difference is the model's value less the flat one.
      - 138.9
      - +0.0
 
-The table comes from run handoff-1.0, ``make handoff-compare``, commit
-2e000fa, and is in ``handoff/compare/table_SS.txt`` and ``table_FF.txt``. The
+The table comes from run release-1.0, ``make handoff-compare``, commit
+eb9e604, and is in ``handoff/compare/table_SS.txt`` and ``table_FF.txt``. The
 models follow flat timing to within 1.1 ps, the late clock-to-output arcs
 being the slightly pessimistic ones.
 
@@ -576,8 +578,8 @@ points above.
      - 12.36 mV, 1.77%
      - 13.33 mV, 1.91%
 
-The table comes from run handoff-1.0, ``make handoff-power``, commit
-2e000fa. Figures marked as estimates rest on the typical-only SRAM
+The table comes from run release-1.0, ``make handoff-power``, commit
+eb9e604. Figures marked as estimates rest on the typical-only SRAM
 models. The requirements' ratios are those of standard-cell power. The drop
 at 1.25 times full load is the full-load drop times 1.25, since static drop
 is linear in current. These are the project's own figures for the core's

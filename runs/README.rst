@@ -245,6 +245,17 @@ decided something follows the table.
      - 0
      - 110,686
      - 139.9 x 209.8
+   * - release-1.0
+     - eb9e604
+     - 8
+     - clean rebuild, release sign-off, PASS
+     - +9.1
+     - 0
+     - +9.0
+     - 1,243
+     - 0
+     - 110,686
+     - 139.9 x 209.8
 
 Records
 -------
@@ -262,3 +273,5 @@ Records
   traffic, and the bench runs that now check it.
 - Closure: the register bridge's gate enables and the port budgets in both
   modes, which took the block from SIGNOFF OPEN to SIGNOFF PASS.
+- Release 1.0: the release run from a clean clone, its sign-off verdict, the
+  hand-off views and the power and IR reports.
