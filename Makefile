@@ -271,8 +271,8 @@ own-gate_idle: $(OWN_CELLS)
 
 # Each own check must fail its bad case in tests/cases, for the right reason
 own-cases:
-	@failed=0; for check in $(OWN_CHECKS) ir_report; do $(MAKE) --no-print-directory case-$$check || failed=$$((failed + 1)); done; \
-	  echo "own-cases: $$(($(words $(OWN_CHECKS)) + 1 - failed)) passed, $$failed failed"; [ $$failed -eq 0 ]
+	@failed=0; for check in $(OWN_CHECKS) ir_report cell_classes; do $(MAKE) --no-print-directory case-$$check || failed=$$((failed + 1)); done; \
+	  echo "own-cases: $$(($(words $(OWN_CHECKS)) + 2 - failed)) passed, $$failed failed"; [ $$failed -eq 0 ]
 
 case-power_ratio:
 	@scripts/run_case.sh power_ratio $(OWN)/cases/power_ratio.log "idle/full over 15%" \
@@ -313,10 +313,13 @@ case-gate_idle: $(OWN_CELLS)
 
 # Hand-off views for chip integration: GDS, abstract, timing models, netlist, parasitics and constraints
 # The timing models come from the functional constraints without set_driving_cell, kept in model_sdc.
+# The hand-off constraints hold the port delays as figures, one session for each mode and corner.
 HANDOFF := $(RUN)/handoff
 HANDOFF_MODEL_SDC := $(HANDOFF)/model_sdc
+HANDOFF_MODES := func shift
 .PHONY: handoff readme-picture
-handoff: $(RUN)/final.odb $(RUN)/final.gds flow/handoff.tcl
+handoff: $(RUN)/final.odb $(RUN)/final.gds flow/handoff.tcl flow/handoff_sdc.tcl
+	@rm -f $(HANDOFF)/*.sdc
 	@mkdir -p $(HANDOFF_MODEL_SDC)
 	sed '/set_driving_cell/d' constraints/sheave_ren_common.sdc > $(HANDOFF_MODEL_SDC)/sheave_ren_common.sdc
 	cp constraints/sheave_ren_func.sdc $(HANDOFF_MODEL_SDC)/sheave_ren_func.sdc
@@ -325,9 +328,13 @@ handoff: $(RUN)/final.odb $(RUN)/final.gds flow/handoff.tcl
 	    $(LAYOUT) -log $(HANDOFF)/$$corner.log flow/handoff.tcl > /dev/null 2>&1 || { tail -20 $(HANDOFF)/$$corner.log; exit 1; }; \
 	  grep -h "^report:" $(HANDOFF)/$$corner.log; \
 	done
+	for corner in SS TT FF; do for mode in $(HANDOFF_MODES); do \
+	  CORNER=$$corner MODE=$$mode HANDOFF_DIR=$(HANDOFF) \
+	    $(LAYOUT) -log $(HANDOFF)/sdc_$${mode}_$$corner.log flow/handoff_sdc.tcl > /dev/null 2>&1 || { tail -20 $(HANDOFF)/sdc_$${mode}_$$corner.log; exit 1; }; \
+	  grep -h "^report: handoff_sdc_$$mode " $(HANDOFF)/sdc_$${mode}_$$corner.log; \
+	done; done
 	cp $(RUN)/final.gds $(HANDOFF)/sheave_ren.gds
 	cp $(RUN)/chains.txt $(HANDOFF)/sheave_ren_chains.txt
-	cp constraints/sheave_ren_common.sdc constraints/sheave_ren_func.sdc constraints/sheave_ren_shift.sdc $(HANDOFF)/
 	@ls $(HANDOFF)
 
 # Timing models against flat timing of the final layout, and the clock arrival at each corner
@@ -336,8 +343,8 @@ HANDOFF_COMPARE := $(HANDOFF)/compare
 COMPARE_CORNERS := SS FF
 COMPARE_ENV = COMPARE_SDC=$(HANDOFF_MODEL_SDC)/sheave_ren_func.sdc COMPARE_WORK=$(HANDOFF_COMPARE)
 .PHONY: handoff-compare case-handoff_compare
-handoff-compare: scripts/handoff_compare.tcl
-	@[ -f $(HANDOFF)/sheave_ren_SS.lib ] || { echo "handoff-compare: no views in $(HANDOFF), run make handoff first"; exit 1; }
+handoff-compare: scripts/handoff_compare.tcl scripts/handoff_sdc.tcl
+	@[ -f $(HANDOFF)/sheave_ren_SS.lib ] && [ -f $(HANDOFF)/sheave_ren_func_SS.sdc ] || { echo "handoff-compare: no views in $(HANDOFF), run make handoff first"; exit 1; }
 	@rm -rf $(HANDOFF_COMPARE)
 	@for corner in SS TT FF; do \
 	  scripts/run_check.sh handoff_compare $(HANDOFF_COMPARE)/flat_$$corner.log env $(COMPARE_ENV) COMPARE_VIEW=flat COMPARE_CORNER=$$corner \
@@ -348,7 +355,30 @@ handoff-compare: scripts/handoff_compare.tcl
 	    COMPARE_LIBERTY=$(HANDOFF)/sheave_ren_$$corner.lib COMPARE_NETLIST=$(HANDOFF)/sheave_ren.v \
 	    COMPARE_FLAT=$(HANDOFF_COMPARE)/flat_$$corner.txt $(LAYOUT) scripts/handoff_compare.tcl || exit 1; \
 	done
+	@for corner in SS TT FF; do for mode in $(HANDOFF_MODES); do \
+	  scripts/run_check.sh handoff_sdc $(HANDOFF_COMPARE)/sdc_project_$${mode}_$$corner.log env $(SDC_ENV) SDC_VIEW=project \
+	    SDC_MODE=$$mode SDC_CORNER=$$corner SDC_FILE=constraints/sheave_ren_$$mode.sdc \
+	    SDC_ROWS=$(HANDOFF_COMPARE)/sdc_project_$${mode}_$$corner.txt SDC_SPEF=$(HANDOFF)/sheave_ren_$$corner.spef \
+	    $(LAYOUT) scripts/handoff_sdc.tcl || exit 1; \
+	  scripts/run_check.sh handoff_sdc $(HANDOFF_COMPARE)/sdc_handoff_$${mode}_$$corner.log env $(SDC_ENV) SDC_VIEW=handoff \
+	    SDC_MODE=$$mode SDC_CORNER=$$corner SDC_FILE=$(HANDOFF)/sheave_ren_$${mode}_$$corner.sdc \
+	    SDC_ROWS=$(HANDOFF_COMPARE)/sdc_handoff_$${mode}_$$corner.txt SDC_SPEF=$(HANDOFF)/sheave_ren_$$corner.spef \
+	    SDC_PROJECT_ROWS=$(HANDOFF_COMPARE)/sdc_project_$${mode}_$$corner.txt $(LAYOUT) scripts/handoff_sdc.tcl || exit 1; \
+	done; done
+	@$(MAKE) --no-print-directory case-handoff_sdc
 	@echo "handoff-compare: tables in $(HANDOFF_COMPARE)/table_*.txt, clocks in $(HANDOFF_COMPARE)/clocks_*.txt"
+
+# The hand-off SDC check must fail a copy that sources sign-off's helper
+SDC_ENV = SDC_DB=$(RUN)/final.odb
+.PHONY: case-handoff_sdc
+case-handoff_sdc: tests/cases/handoff_sdc_sourcing.py
+	@[ -f $(HANDOFF_COMPARE)/sdc_project_func_SS.txt ] || { echo "case-handoff_sdc: no project rows, run make handoff-compare first"; exit 1; }
+	@mkdir -p $(HANDOFF)/cases
+	@python3 tests/cases/handoff_sdc_sourcing.py $(HANDOFF)/sheave_ren_func_SS.sdc $(HANDOFF)/cases/handoff_sdc_sourcing.sdc
+	@scripts/run_case.sh handoff_sdc $(HANDOFF)/cases/handoff_sdc.log "sources /opt/signoff/sdc.tcl" \
+	  env $(SDC_ENV) SDC_VIEW=handoff SDC_MODE=func SDC_CORNER=SS SDC_FILE=$(HANDOFF)/cases/handoff_sdc_sourcing.sdc \
+	  SDC_ROWS=$(HANDOFF)/cases/handoff_sdc_rows.txt SDC_SPEF=$(HANDOFF)/sheave_ren_SS.spef \
+	  SDC_PROJECT_ROWS=$(HANDOFF_COMPARE)/sdc_project_func_SS.txt $(LAYOUT) scripts/handoff_sdc.tcl
 
 # The comparison must fail a model whose decode inputs have no setup arcs
 case-handoff_compare: tests/cases/handoff_compare_bad.py
@@ -366,6 +396,16 @@ HANDOFF_SPEF := $(HANDOFF)/sheave_ren_TT.spef
 HANDOFF_CELLS := $(HANDOFF_POWER)/work/cells/kit_cells.v
 POWER_LOADS := idle half workload
 IR_WORK := $(HANDOFF_POWER)/work
+
+# Simulate the bench's loads on the final netlist and keep each load's VCD in folder $(1), for target $(2)
+define handoff_activity
+python3 scripts/power_ratio.py --def $(RUN)/final.def --netlist $(RUN)/final.v --spef $(HANDOFF_SPEF) --sdc constraints/sheave_ren_func.sdc \
+	  --cells $(HANDOFF_CELLS) $(OWN_MACROS) --bench tb/bench.f --lanes $(LANES) --simulator $(OWN_SIMULATOR) \
+	  --openroad "$(OWN_OPENROAD)" --work $(1) --keep-activity > $(1).log 2>&1 || true
+	@for load in $(POWER_LOADS); do \
+	  grep -q "^power_ratio: $$load: power report in" $(1).log || \
+	    { echo "$(2): the $$load run gave no activity, see $(1).log"; exit 1; }; done
+endef
 .PHONY: handoff-power case-ir_report
 $(HANDOFF_CELLS): scripts/cell_models.py
 	python3 scripts/cell_models.py --platform $(PLATFORM_DIR) --output $@
@@ -375,12 +415,7 @@ handoff-power: $(HANDOFF_CELLS) $(MACRO_LIBS) signoff/sheave_ren.power.toml scri
 	@mkdir -p $(HANDOFF_POWER) $(IR_WORK)
 	@rm -f $(HANDOFF_POWER)/*_figures.txt $(HANDOFF_POWER)/summary.txt
 	@echo "handoff-power: simulating the loads, log $(IR_WORK)/activity.log"
-	@python3 scripts/power_ratio.py --def $(RUN)/final.def --netlist $(RUN)/final.v --spef $(HANDOFF_SPEF) --sdc constraints/sheave_ren_func.sdc \
-	  --cells $(HANDOFF_CELLS) $(OWN_MACROS) --bench tb/bench.f --lanes $(LANES) --simulator $(OWN_SIMULATOR) \
-	  --openroad "$(OWN_OPENROAD)" --work $(IR_WORK)/activity --keep-activity > $(IR_WORK)/activity.log 2>&1 || true
-	@for load in $(POWER_LOADS); do \
-	  grep -q "^power_ratio: $$load: power report in" $(IR_WORK)/activity.log || \
-	    { echo "handoff-power: the $$load run gave no activity, see $(IR_WORK)/activity.log"; exit 1; }; done
+	@$(call handoff_activity,$(IR_WORK)/activity,handoff-power)
 	@for load in $(POWER_LOADS); do \
 	  scripts/run_check.sh ir_report $(IR_WORK)/$$load.log env IR_RUN=$$load IR_DEF=$(RUN)/final.def IR_SPEF=$(HANDOFF_SPEF) \
 	    IR_SDC=constraints/sheave_ren_func.sdc IR_VCD=$(IR_WORK)/activity/$$load.vcd IR_SOURCES=signoff/sheave_ren.power.toml \
@@ -388,7 +423,54 @@ handoff-power: $(HANDOFF_CELLS) $(MACRO_LIBS) signoff/sheave_ren.power.toml scri
 	done
 	@scripts/run_check.sh ir_report $(IR_WORK)/summary.log env IR_RUN=summary IR_LOADS="$(POWER_LOADS)" IR_REPORTS=$(HANDOFF_POWER) \
 	  $(OWN_OPENROAD) scripts/ir_report.tcl
-	@rm -f $(IR_WORK)/activity/*.vcd
+	@echo "handoff-power: the loads' VCDs stay in $(IR_WORK)/activity for make power-classes"
+
+# Cells by class of the synthesized and final netlists, for power and area recovery
+# The classes leave taps and macros aside, as sign-off's count of placed cells does.
+CLASSES ?= $(RUN)/classes
+CLASS_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_SL_1x_220121a.lef fakeram_32x46.lef fakeram7_64x28.lef)
+CELL_CLASSES = python3 scripts/cell_classes.py $(addprefix --lef ,$(CLASS_LEFS))
+.PHONY: cell-classes case-cell_classes power-classes
+cell-classes:
+	@mkdir -p $(CLASSES)
+	@for stage in synth final; do \
+	  [ -f $(RUN)/$$stage.v ] || { echo "cell-classes: no $(RUN)/$$stage.v, build the layout first"; exit 1; }; \
+	  $(CELL_CLASSES) $(RUN)/$$stage.v --csv $(CLASSES)/$$stage.csv --json $(CLASSES)/$$stage.json \
+	    --instances $(CLASSES)/$${stage}_instances.csv | tee $(CLASSES)/$$stage.txt || exit 1; \
+	done
+
+# The classes must fail a netlist line that they cannot read and a cell that no LEF defines
+CELL_CLASS_CASES := operator:"unparsed line: assign ready_next" hierarchy:"ren_clock_gate, which no LEF defines"
+case-cell_classes:
+	@failed=0; for entry in $(CELL_CLASS_CASES); do name=$${entry%%:*}; reason=$${entry#*:}; \
+	  scripts/run_case.sh cell_classes $(OWN)/cases/cell_classes_$$name.log "$$reason" \
+	    $(CELL_CLASSES) tests/cases/cell_classes_$$name.v || failed=$$((failed + 1)); \
+	done; [ $$failed -eq 0 ]
+
+# Standard-cell power by cell class at each load, on the final layout with the hand-off parasitics at TT
+# It reads the VCDs that make handoff-power keeps in CLASS_ACTIVITY, and simulates the loads there when one is missing.
+POWER_CLASSES ?= $(HANDOFF_POWER)/classes
+CLASS_ACTIVITY ?= $(IR_WORK)/activity
+power-classes: $(HANDOFF_CELLS) $(MACRO_LIBS) scripts/power_classes.tcl scripts/cell_classes.py
+	@[ -f $(HANDOFF_SPEF) ] || { echo "power-classes: no $(HANDOFF_SPEF), run make handoff first"; exit 1; }
+	@mkdir -p $(POWER_CLASSES) $(CLASS_ACTIVITY)
+	@$(CELL_CLASSES) $(RUN)/final.v --instances $(POWER_CLASSES)/instances.csv > $(POWER_CLASSES)/cell_classes.log \
+	  || { tail -1 $(POWER_CLASSES)/cell_classes.log; exit 1; }
+	@if ls $(addprefix $(CLASS_ACTIVITY)/,$(addsuffix .vcd,$(POWER_LOADS))) > /dev/null 2>&1; then \
+	  echo "power-classes: reading the loads' VCDs in $(CLASS_ACTIVITY)"; \
+	else echo "power-classes: simulating the loads, log $(CLASS_ACTIVITY).log"; fi
+	@ls $(addprefix $(CLASS_ACTIVITY)/,$(addsuffix .vcd,$(POWER_LOADS))) > /dev/null 2>&1 || \
+	  $(call handoff_activity,$(CLASS_ACTIVITY),power-classes)
+	@for load in $(POWER_LOADS); do \
+	  scripts/run_check.sh power_classes $(POWER_CLASSES)/$$load.log env CLASS_RUN=$$load CLASS_INSTANCES=$(POWER_CLASSES)/instances.csv \
+	    CLASS_DEF=$(RUN)/final.def CLASS_SPEF=$(HANDOFF_SPEF) CLASS_SDC=constraints/sheave_ren_func.sdc CLASS_MACRO_LIBS="$(MACRO_LIBS)" \
+	    CLASS_VCD=$(CLASS_ACTIVITY)/$$load.vcd CLASS_SCOPE=power_trace_top/bench/dut CLASS_REPORTS=$(POWER_CLASSES) \
+	    $(OWN_OPENROAD) scripts/power_classes.tcl || exit 1; \
+	done
+	@scripts/run_check.sh power_classes $(POWER_CLASSES)/summary.log env CLASS_RUN=summary CLASS_LOADS="$(POWER_LOADS)" \
+	  CLASS_REPORTS=$(POWER_CLASSES) $(OWN_OPENROAD) scripts/power_classes.tcl
+	@cat $(POWER_CLASSES)/summary.txt
 
 # The IR report must fail a feed-point list without VSS
 case-ir_report:

@@ -224,6 +224,66 @@ constraints apply it to its cells. Each model has a late and an early
 clock-to-output arc, so hold at the core's registers sees the block's early
 outputs.
 
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
+
+The block's own constraints count each port budget from the clock arrival at
+one reference register near the mean, which a helper of the sign-off
+installation finds on the layout. The hand-off constraints hold the same
+delays as figures from the clock edge at the block's clock port, so you need
+nothing but the file. Since the arrival differs by corner, there is one file
+for each mode and corner. Each file names its two reference registers and
+their arrivals in its heading, and holds the clocks, margins, derates,
+exceptions, case analysis, drivers and loads of the block's constraints.
+
+.. list-table:: Reference registers' clock arrival, the same in both modes, in ps
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` late
+     - ``clk`` early
+     - ``reg_clk`` late
+     - ``reg_clk`` early
+   * - SS
+     - 362.565
+     - 315.633
+     - 99.120
+     - 84.757
+   * - TT
+     - 261.704
+     - 224.315
+     - 71.837
+     - 61.753
+   * - FF
+     - 202.317
+     - 176.991
+     - 57.187
+     - 49.452
+
+At SS a decode input's 405 ps thus becomes an input delay of 767.565 ps for
+setup and 315.633 ps for hold, and a dispatch output's 450 ps becomes an
+output delay of 134.367 ps for setup and -362.565 ps for hold.
+
+``make handoff-compare`` reads each file in a session that has neither the
+helper nor any other file, and checks that every port gets the delay that
+the block's own constraints give it, within 0.01 ps, and that the slack of
+every other path is unchanged. Two differences remain, and the check
+reports both.
+
+- The reference register shares the clock tree with the register that
+  launches an output, so the block's own constraints give each output check
+  a common-path credit that a figure cannot hold. It is up to 9.7 ps at SS,
+  12.5 ps at TT and 20.1 ps at FF. Under the hand-off constraints alone,
+  ``dsp_valid`` has -3.5 ps of setup slack at SS in ``func``, against
+  +6.2 ps with the credit. Your capture registers are on the core's tree,
+  so no such credit applies at the core. Allow ``dsp_valid`` 3.5 ps more
+  than its budget.
+- ``rst_n`` reaches ``dec_ready`` and ``dsp_valid`` under the reset's
+  ``set_max_delay``, which ignores clock latency. The figure's clock arrival
+  then counts where the reference pin's did not, which gives these two
+  reset paths up to 315.6 ps more slack at SS than the block's own
+  constraints. Bound the reset at the core as the block does.
+
 Models against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -508,12 +568,11 @@ folder's ``handoff/``, from the final layout. Use ``THREADS=4`` and the
    * - Scan chain list
      - ``sheave_ren_chains.txt``
      - ``make handoff``, from the scan stitching
-   * - Constraints of ``func`` and ``shift``
-     - ``sheave_ren_func.sdc``, ``sheave_ren_shift.sdc``, with
-       ``sheave_ren_common.sdc``
-     - ``make handoff``. They source the sign-off command's ``sdc.tcl``
-       (``/opt/signoff/sdc.tcl``), which sets the port budgets' reference
-       pin.
+   * - Constraints of ``func`` and ``shift`` at SS, TT and FF
+     - ``sheave_ren_func_SS.sdc`` to ``sheave_ren_shift_FF.sdc``, six files
+     - ``make handoff``, one session for each mode and corner, on that
+       corner's SPEF. Each file stands alone, with every port delay as a
+       figure (Hand-off constraints, above).
    * - Models against flat timing, clock arrival
      - ``compare/table_*.txt``, ``compare/clocks_*.txt``
      - ``make handoff-compare``, after ``make handoff``
