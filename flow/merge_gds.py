@@ -62,5 +62,8 @@ print(f"report: cells {merged.cells()}")
 if errors:
     sys.exit(f"{errors} errors; no GDS written")
 
-merged.write(gds_file)
+# Write the records without the time of the build, so that a rebuild gives the same bytes
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+merged.write(gds_file, save_options)
 print(f"report: gds {gds_file} {os.path.getsize(gds_file)} bytes")
