@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work began, by
 readings that worked concrete cases through it by hand. A second reading of
 the plan added cases S1 to S5, and a review of the change to eight lanes with
 clock gating added R13 to R17, and a review of the first sign-off runs on
-the final layout added L1 and L2. Each row gives the failing case, its severity,
+the final layout added L1 and L2. A reading of release 1.0 and a sign-off run
+from a clean clone on a slower machine added F0, F2 and F5. Each row gives the failing case, its severity,
 the fix that the specification now carries, and the bench run (``test=NAME``)
 or layout run that covers it. The state of each run is in the README.
 
@@ -211,3 +212,28 @@ or layout run that covers it. The state of each run is in the README.
      - Every port has a budget in both modes, 40% of the period of the
        clock that it is timed to (Timing budget).
      - ``sdc`` and ``constrained`` in the whole sign-off run signoff-9.
+   * - F0
+     - The whole sign-off run did not repeat on a slower machine. Its timing
+       audit of ``func`` at SS, one single-threaded session that ``clocks``,
+       ``sdc``, ``constrained`` and ``exceptions`` share, ran past the
+       default time-out of an hour, so those four checks failed.
+     - serious
+     - The configuration multiplies every time-out by four (``patience``).
+       The README gives the audit's time and the whole run's.
+     - Release run release-1.0.1, from a clean clone.
+   * - F2
+     - The hand-off constraints sourced the sign-off installation's helper
+       by its path to set the port budgets' reference, so the core could not
+       read them without that installation.
+     - serious
+     - The hand-off constraints hold every port delay as a figure, one file
+       for each mode and corner (integration notes, Hand-off constraints).
+     - Own check ``handoff_sdc`` in ``make handoff-compare``, run
+       release-1.0.1.
+   * - F5
+     - The README did not say what sign-off leaves unchecked: random
+       simulation for part of equivalence, the DRC windows and the reset's
+       ``other`` crossing.
+     - minor
+     - The README's open list names them.
+     - Run release-1.0.1, whose report shows all three.

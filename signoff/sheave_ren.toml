@@ -3,6 +3,11 @@
 include = ["signoff/sheave_ren.limits.toml", "signoff/sheave_ren.power.toml"]
 design = "design.json"
 
+# The timing audit of func at SS is one single-threaded session that took 57 minutes in run release-1.0 and
+# about 2 h 10 min on a slower machine, against the default time-out of an hour. Four times every time-out
+# gives it four hours.
+patience = 4
+
 [files]
 synth = "build/sheave_ren/synth.v"
 def = "build/sheave_ren/final.def"
