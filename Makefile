@@ -425,7 +425,7 @@ handoff-power: $(HANDOFF_CELLS) $(MACRO_LIBS) signoff/sheave_ren.power.toml scri
 	  $(OWN_OPENROAD) scripts/ir_report.tcl
 	@echo "handoff-power: the loads' VCDs stay in $(IR_WORK)/activity for make power-classes"
 
-# Cells by class of the synthesized and final netlists, for power and area recovery
+# Cells by class of the synthesized and final netlists, for power and area recovery, and the nets that repair buffered
 # The classes leave taps and macros aside, as sign-off's count of placed cells does.
 CLASSES ?= $(RUN)/classes
 CLASS_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
@@ -439,6 +439,8 @@ cell-classes:
 	  $(CELL_CLASSES) $(RUN)/$$stage.v --csv $(CLASSES)/$$stage.csv --json $(CLASSES)/$$stage.json \
 	    --instances $(CLASSES)/$${stage}_instances.csv | tee $(CLASSES)/$$stage.txt || exit 1; \
 	done
+	@python3 scripts/repair_roots.py $(RUN)/final.v --def $(RUN)/final.def $(addprefix --lef ,$(CLASS_LEFS)) \
+	  --stages $(foreach stage,placed stitched cts global_route routed eco,$(stage)=$(RUN)/$(stage).def) | tee $(CLASSES)/repair_roots.txt
 
 # The classes must fail a netlist line that they cannot read and a cell that no LEF defines
 CELL_CLASS_CASES := operator:"unparsed line: assign ready_next" hierarchy:"ren_clock_gate, which no LEF defines"
@@ -462,12 +464,14 @@ power-classes: $(HANDOFF_CELLS) $(MACRO_LIBS) scripts/power_classes.tcl scripts/
 	else echo "power-classes: simulating the loads, log $(CLASS_ACTIVITY).log"; fi
 	@ls $(addprefix $(CLASS_ACTIVITY)/,$(addsuffix .vcd,$(POWER_LOADS))) > /dev/null 2>&1 || \
 	  $(call handoff_activity,$(CLASS_ACTIVITY),power-classes)
+	@echo "power-classes: one session for each load, logs in $(POWER_CLASSES)"
 	@for load in $(POWER_LOADS); do \
 	  scripts/run_check.sh power_classes $(POWER_CLASSES)/$$load.log env CLASS_RUN=$$load CLASS_INSTANCES=$(POWER_CLASSES)/instances.csv \
 	    CLASS_DEF=$(RUN)/final.def CLASS_SPEF=$(HANDOFF_SPEF) CLASS_SDC=constraints/sheave_ren_func.sdc CLASS_MACRO_LIBS="$(MACRO_LIBS)" \
 	    CLASS_VCD=$(CLASS_ACTIVITY)/$$load.vcd CLASS_SCOPE=power_trace_top/bench/dut CLASS_REPORTS=$(POWER_CLASSES) \
-	    $(OWN_OPENROAD) scripts/power_classes.tcl || exit 1; \
-	done
+	    $(OWN_OPENROAD) scripts/power_classes.tcl > $(POWER_CLASSES)/$$load.verdict & \
+	done; failed=0; for load in $(POWER_LOADS); do wait -n || failed=1; done; \
+	  cat $(addprefix $(POWER_CLASSES)/,$(addsuffix .verdict,$(POWER_LOADS))); [ $$failed -eq 0 ]
 	@scripts/run_check.sh power_classes $(POWER_CLASSES)/summary.log env CLASS_RUN=summary CLASS_LOADS="$(POWER_LOADS)" \
 	  CLASS_REPORTS=$(POWER_CLASSES) $(OWN_OPENROAD) scripts/power_classes.tcl
 	@cat $(POWER_CLASSES)/summary.txt
