@@ -7,9 +7,11 @@ Sheave-REN interface document specifies the behaviour at the ports. This page
 covers the outline, power, clocks and timing that the core must match, what
 the core must provide, and the hand-off views.
 
-Every figure on this page comes from run release-1.0 on commit eb9e604
-(Sheave-REN runs, Release 1.0), from a clean clone, and each section names
-the make target of its figures.
+Every figure on this page comes from run release-1.0.1 on commit 500c110
+(Sheave-REN runs, Releases, Release 1.0.1), from a clean clone, and each
+section names the make target of its figures. That release has the layout of
+release 1.0 byte for byte, so the figures of ``make handoff-power``, which
+it did not run again, come from run release-1.0 on commit eb9e604.
 
 Outline and pins
 ----------------
@@ -187,8 +189,8 @@ from.
      - 0.3 (0.5)
      - 0.3 (0.4)
 
-Both tables come from run release-1.0, ``make handoff-compare``, commit
-eb9e604. Its flat session at each corner, one corner a session, reads the
+Both tables come from run release-1.0.1, ``make handoff-compare``, commit
+500c110. Its flat session at each corner, one corner a session, reads the
 final layout with that corner's hand-off SPEF and the model constraints, and
 takes each flop's clock arrival with ``get_property PIN arrival_max_rise``
 (``arrival_min_rise`` for the earliest), derates included. The SRAMs' clock
@@ -482,8 +484,8 @@ from, and the difference is the model's value less the flat one.
      - 138.9
      - +0.0
 
-The table comes from run release-1.0, ``make handoff-compare``, commit
-eb9e604, and is in ``handoff/compare/table_SS.txt`` and ``table_FF.txt``. The
+The table comes from run release-1.0.1, ``make handoff-compare``, commit
+500c110, and is in ``handoff/compare/table_SS.txt`` and ``table_FF.txt``. The
 models follow flat timing to within 1.1 ps, the late clock-to-output arcs
 being the slightly pessimistic ones.
 

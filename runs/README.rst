@@ -256,6 +256,72 @@ decided something follows the table.
      - 0
      - 110,686
      - 139.9 x 209.8
+   * - release-1.0.1
+     - 500c110
+     - 8
+     - clean rebuild, release sign-off, PASS
+     - +9.1
+     - 0
+     - +9.0
+     - 1,243
+     - 0
+     - 110,686
+     - 139.9 x 209.8
+   * - trial-no-placer-repair
+     - 500c110 + change
+     - 8
+     - final, flow report
+     - +11.8
+     - not read
+     - +10.1
+     - 3,609
+     - 0
+     - 107,874
+     - 139.9 x 209.8
+   * - trial-power-test
+     - 500c110 + change
+     - 8
+     - final, flow report
+     - -17.5
+     - not read
+     - +12.2
+     - 851
+     - 0
+     - 112,748
+     - 139.9 x 209.8
+   * - trial-pin-edge-density
+     - 500c110 + change
+     - 8
+     - global route
+     - -17.3
+     - not read
+     - +8.6
+     - 2,657
+     - not routed
+     - not counted
+     - 139.9 x 209.8
+   * - trial-scan-by-leaf
+     - 500c110 + change
+     - 8
+     - final, flow report
+     - +2.4
+     - not read
+     - +11.9
+     - 1,430
+     - 0
+     - 109,528
+     - 139.9 x 209.8
+   * - trial-reset-cells-clock-split
+     - 500c110 + change
+     - 8
+     - final, sign-off slack and electrical
+     - +11.0
+     - 0
+     - +10.6
+     - 2,137
+     - 0
+     - 112,022
+     - 139.9 x 209.8
 
 Records
 -------
@@ -273,5 +339,9 @@ Records
   traffic, and the bench runs that now check it.
 - Closure: the register bridge's gate enables and the port budgets in both
   modes, which took the block from SIGNOFF OPEN to SIGNOFF PASS.
-- Release 1.0: the release run from a clean clone, its sign-off verdict, the
-  hand-off views and the power and IR reports.
+- Releases: the release runs of releases 1.0 and 1.0.1 from clean clones,
+  their sign-off verdicts and times, the hand-off views and constraints, and
+  the power and IR reports.
+- Power and cell recovery: cells and standard-cell power by class on the
+  release layout, what the repair and hold buffers serve, and the trials
+  toward a layout with fewer cells and less power.

@@ -1,12 +1,124 @@
+Releases
+========
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 is the layout of release 1.0 with three fixes that leave it as
+it is (Sheave-REN design review, F0, F2 and F5). Sign-off's tools get four
+times their time-out (``patience = 4``), the hand-off constraints hold every
+port delay as a figure and need nothing else, and the README lists what
+sign-off leaves unchecked. The merged GDS is now written without time
+stamps. The release was built and signed off from a clean clone of commit
+500c110 with an empty build folder and an empty home directory, at eight
+threads for the flow and ``-j 4`` for the sign-off command. Other jobs ran on
+the machine beside it, so its times are on the long side.
+
+Run
+~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time
+   * - ``make final gds``
+     - final layout, byte for byte that of release 1.0
+     - 11 min 6 s
+   * - ``make signoff SIGNOFF_FLAGS=--release``
+     - SIGNOFF PASS, 30 passed, own checks 7 passed, 0 failed
+     - 110 min 1 s
+   * - ``make handoff``
+     - every view, and the constraints of both modes at three corners
+     - 43 s
+   * - ``make handoff-compare``
+     - models within 1.1 ps of flat timing, every hand-off port delay equal
+       to the project's, and the bad case failed
+     - 32 s
+
+The sign-off command took 95 min 42 s of ``make signoff`` and the own checks
+the rest. Its longest part is the timing audit of ``func`` at SS, one
+single-threaded session that ``clocks``, ``sdc``, ``constrained`` and
+``exceptions`` wait for. It ran for 65 min 16 s, from 30 minutes into the
+run. The audit traces each of the 2,105 ports on its own, once before the
+exceptions and once after, with a path search from or to that port, and
+every pair of clocks. On this machine that took about 30 minutes for each
+pass. The project sets neither the number of searches nor their form, so
+nothing it can change shortens the audit without leaving ports or exceptions
+unchecked. With the time-outs at four times the default, the audit may take
+four hours, about twice what a slower machine needed.
+
+The layout files have these SHA-256 hashes. The DEF, database and netlist
+equal those of a rebuild of eb9e604 on the same machine. That rebuild's GDS
+differed only in the time stamps of its records, and ``strmcmp`` found the
+two layouts equal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - SHA-256
+   * - ``final.def``
+     - ``791a29e7e2089b4997853db906ca491ae9d3ad862c51f3f48843569d73bb6593``
+   * - ``final.odb``
+     - ``fb54c7d1a2b5a2c861dae889abe92cfc3335639976e8720a96f3b49db95f24b3``
+   * - ``final.v``
+     - ``4a9eb5ff6f8c52dc8ad62c4cd63854cbc80207634bd7f938bc5fb0e0e0e1e2fd``
+   * - ``final.gds``
+     - ``d77d431ec0639bf5a31e0bab20c0dafe9f8a93362e29364db2bccd4499009f1d``
+
+Report lines of the release run::
+
+    PASS  mutants      2 of 2 items passed, 3831 s
+    PASS  clocks       16 of 16 items passed, 5740 s
+    PASS  exceptions   3 of 3 items passed, 5740 s
+    PASS  constrained  19 of 19 items passed, 5740 s
+    PASS  sdc          23 of 23 items passed, 5742 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS sheave_ren: 30 passed; not applicable: frozen, antenna, levels, faults
+    own-checks: 7 passed, 0 failed
+    CHECK handoff_sdc PASS func SS 8414 rows, delays equal, credit up to 9.7 ps
+    CASE handoff_sdc PASS the check failed its bad case for the right reason
+
+Every sign-off figure and own-check figure equals that of release 1.0:
+setup +9.1 ps, hold +9.0 ps, 77.152 mW, 110,686 cells, and the 19 figures of
+the record check agree with ``runs/signoff.csv``.
+
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` wrote six constraint files, with 4,198 port delays in
+``func`` and 4,202 in ``shift``. ``make handoff-compare`` read each in a
+session without sign-off's helper and found every port delay equal to the
+project's within 0.01 ps, and every other slack unchanged. The outputs lose
+the common-path credit that the reference pin gives, up to 9.7 ps at SS,
+12.5 ps at TT and 20.1 ps at FF, which leaves ``dsp_valid`` at -3.5 ps of
+setup slack at SS under the hand-off constraints alone. The check failed the
+bad case, a copy that sources the helper, for that reason. A copy that
+sources the helper inside an ``if`` and a copy with one port delay 1 ps off
+also failed, by hand, before the release run.
+
+Unchecked
+~~~~~~~~~
+
+The run leaves out what release 1.0 leaves out. Sign-off reports three
+things as unchecked: 1,342 of the 35,344 compare points of equivalence rest
+on 20,000 random cycles, the DRC deck ran on 66 of the die's 330 windows, and
+the ``other`` crossing of ``rst_n`` is listed with a reason and not
+verified. ``make handoff-power`` was not run, since the layout is that of
+release 1.0. CI on commit 500c110 passed 11 steps in 28 min 1 s, on the same
+shared machine.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is the layout of commit eb9e604, built and signed off from a
 clean clone with an empty build folder and an empty home directory, at eight
 threads for the flow and ``-j 4`` for the sign-off command.
 
 Run
----
+~~~
 
 .. list-table::
    :header-rows: 1
@@ -45,7 +157,7 @@ figures with ``runs/signoff.csv`` from run signoff-9::
     own-checks: 7 passed, 0 failed
 
 Figures
--------
+~~~~~~~
 
 Every sign-off figure equals that of run signoff-9, which the README's
 targets table gives: setup +9.1 ps, hold +9.0 ps, clock-pin slew 36.4 ps at
@@ -97,7 +209,7 @@ The drop at 1.25 times full load is the full-load drop times 1.25, since
 static drop is linear in current.
 
 Unchecked
----------
+~~~~~~~~~
 
 The run checks what signoff-9 checks and leaves out the same: the kit has no
 antenna rules, the DRC deck ran on 66 of the die's 330 windows, and SRAM
