@@ -279,8 +279,8 @@ case-power_ratio:
 	  python3 scripts/power_ratio.py --reports tests/cases/power_ratio_ungated
 
 case-utilization:
-	@scripts/run_case.sh utilization $(OWN)/cases/utilization.log "more than 1 point from 56%" \
-	  env CHECK_DEF=tests/cases/utilization_sparse.def $(OWN_OPENROAD) scripts/utilization.tcl
+	@scripts/run_case.sh utilization $(OWN)/cases/utilization.log "over 57%, the freeze figure of 56% and 1 point" \
+	  env CHECK_DEF=tests/cases/utilization_dense.def $(OWN_OPENROAD) scripts/utilization.tcl
 
 case-slvt_share:
 	@scripts/run_case.sh slvt_share $(OWN)/cases/slvt_share.log "over 25%" \

@@ -330,7 +330,10 @@ Floorplan
 ---------
 
 The core follows from 56% utilization (standard cells, taps and macros over
-the core, on the final layout) at an aspect of two wide by three tall. Scan
+the core, on the final layout) at an aspect of two wide by three tall. That
+figure holds at RTL freeze, where the outline was fixed. A later layout in the
+same outline may hold fewer cells, and fills at most 57% of the core, the
+freeze figure and one point of wiring room kept for the crossbar. Scan
 flops, taps, the clock trees and repair add about 29% to the synthesized cell
 area, so the floorplan sizes the core from 1.29 times that area plus the
 1,792 um2 of macros. At eight lanes this gives a core of about 140 um by

@@ -5,8 +5,8 @@ source [file dirname [info script]]/own_check.tcl
 
 run_check utilization {
     set def_file [input_file CHECK_DEF]
-    set target 56.0
-    set tolerance 1.0
+    set freeze 56.0
+    set wiring_room 1.0
     read_layout $def_file
 
     # Sum cells, taps and macros
@@ -40,10 +40,14 @@ run_check utilization {
     progress [format "standard cells %d, %.1f um2; taps %.1f um2; macros %.1f um2" $cells $cell_area $tap_area $macro_area]
 
     set utilization [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]
+    # Bound the layout by the freeze figure and the wiring room kept for the crossbar
+    # The outline was sized at RTL freeze, so a layout with fewer cells may fill less of it.
     set figure [format "%.2f%%" $utilization]
-    progress [format "%s of the core, against %.0f%% at RTL freeze within %.0f point" $figure $target $tolerance]
-    if {abs($utilization - $target) > $tolerance} {
-        check_fail $figure [format "more than %.0f point from %.0f%%" $tolerance $target]
+    set limit [expr {$freeze + $wiring_room}]
+    progress [format "%s of the core, at most %.0f%%: %.0f%% at RTL freeze and %.0f point of wiring room" \
+                  $figure $limit $freeze $wiring_room]
+    if {$utilization > $limit} {
+        check_fail $figure [format "over %.0f%%, the freeze figure of %.0f%% and %.0f point" $limit $freeze $wiring_room]
     }
-    check_pass $figure
+    check_pass "$figure, freeze $freeze%"
 }
