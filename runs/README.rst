@@ -322,6 +322,17 @@ decided something follows the table.
      - 0
      - 112,022
      - 139.9 x 209.8
+   * - trial-reset-cells-clock-sizing
+     - 500c110 + change
+     - 8
+     - final, sign-off slack and electrical
+     - +12.8
+     - 0
+     - +9.6
+     - not read
+     - 0
+     - 111,346
+     - 139.9 x 209.8
 
 Records
 -------

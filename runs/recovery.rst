@@ -263,6 +263,13 @@ layouts.
      - +11.0 by sign-off
      - 2,137
      - 43.6
+   * - The same, slow clock nets sized, then split
+     - 111,346
+     - 9,623
+     - not counted
+     - +12.8 by sign-off
+     - not read
+     - 42.4
 
 **No repair inside global placement.** Timing-driven global placement ran
 with ``-keep_resize_below_overflow 0``, so that its repair passes left the
@@ -317,7 +324,17 @@ without the ``other`` entry), ``slack`` (+11.0 ps setup, +10.6 ps hold) and
 ``electrical`` passed, equivalence passed and the worst clock-pin slew at SS
 fell from 91.3 ps to 62.6 ps. But the layout holds 112,022 cells, 9,386 of
 them hold buffers, and the power estimate rose by 6%, 1.6 mW of it in the
-clock tree. Not taken until the split costs no power. The SRAM clock
+clock tree. A second form sizes a slow net's driver up first (clock
+buffers up to BUFx12f, gates up to ICGx4) and splits only the nets still
+over 60 ps at SS by placement estimate, after the tree's own repair, with
+copies of the driver's size. It split 17 nets with 43 copies and sized 18 of
+the 642 gates. The worst clock-pin slew at SS was 72.6 ps (55.5 ps at TT),
+sign-off's ``crossings``, ``slack`` (+12.8 ps setup, +9.6 ps hold) and
+``electrical`` passed, and the estimate read 42.35 mW, 0.33 mW of the rise over release 1.0 in the clock tree.
+The layout holds 111,346 cells and 9,623 hold buffers. With the same netlist
+and no split at all, the clock-tree stage already adds about 1,130 more hold
+buffers than release 1.0, so most of the rise comes from the reset change
+and its new tree, not from the split. Neither form is taken yet. The SRAM clock
 buffers, 12 to 36 um from the leaf net that feeds them, see 36 to 39 ps of
 slew and keep at least 67 ps of setup and 73 ps of hold slack on every SRAM
 path of release 1.0, so that distance does no harm.
@@ -329,6 +346,7 @@ The placement and clock-tree reruns behind the stage counts and the hold
 table were one-off sessions on copies of the stage databases. They are not
 part of the flow, and their scripts are not kept. The trials were judged on
 the flow's own reports and the power estimate. None had a whole sign-off
-run, and only the last had sign-off's crossings, slack and electrical checks.
+run, and only the last two had sign-off's crossings, slack and electrical
+checks.
 Neither the power estimate nor ``make power-classes`` was run on the trial
 of scan order for four ops or idle.
