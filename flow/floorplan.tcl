@@ -6,6 +6,17 @@ read_verilog $run_dir/synth.v
 link_design $design
 read_sdc $constraints_dir/sheave_ren_func.sdc
 
+# Keep the scan bypass cells of the reset synchronisers
+# Repair rebuilds logic placed by hand, which could give the port resets a path past the synchronisers again.
+set bypass_cells {}
+foreach pattern {*.u_bypass *.u_mode_inverter} {
+    set cells [get_cells -quiet $pattern]
+    if {![llength $cells]} { error "no cell matches $pattern" }
+    lappend bypass_cells {*}$cells
+}
+set_dont_touch $bypass_cells
+report_figure reset_bypass_cells [llength $bypass_cells]
+
 # Measure the synthesized cells and macros
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

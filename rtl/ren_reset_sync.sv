@@ -9,6 +9,7 @@ module ren_reset_sync (
 
   logic first_stage;
   logic second_stage;
+  logic scan_mode_n;
 
   // Assert at once, release after two edges
   always_ff @(posedge clk or negedge reset_n_in) begin
@@ -22,6 +23,19 @@ module ren_reset_sync (
   end
 
   // Pass the port reset straight through in scan so the tester controls it
-  assign reset_n_out = scan_mode ? reset_n_in : second_stage;
+  // Build the bypass from kit cells, since synthesis gave an inferred one a redundant term
+  // through which reset_n_in reached reset_n_out with scan_mode at 0.
+  INVx1_ASAP7_75t_R u_mode_inverter (
+    .A (scan_mode),
+    .Y (scan_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (scan_mode),
+    .A2 (reset_n_in),
+    .B1 (scan_mode_n),
+    .B2 (second_stage),
+    .Y  (reset_n_out)
+  );
 
 endmodule

@@ -40,14 +40,6 @@ to = ["u_core_reset.*", "u_port_reset.*", "u_register_reset.*", "u_regport.u_bri
 modes = ["func"]
 reason = "both resets are asynchronous inputs, released through their own reset synchronisers"
 
-# The core reset past its synchroniser's scan bypass
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-to = ["u_input.*", "u_depend.*", "u_map.*", "u_retire.*", "u_freelist.*", "u_checkpoint.*", "u_output.*", "u_mbist.*", "u_regport.*"]
-modes = ["func"]
-reason = "synthesis built the scan bypass of u_core_reset as an OA222 with a redundant consensus term, so rst_n reaches these registers structurally; with scan_mode at 0 that term is masked by the synchronised output, so the core reset asserts only through the synchroniser's asynchronous clear and releases synchronously, and is held at least 16 clk cycles"
-
 # Register-port handshake, synchronised both ways
 [[crossing]]
 scheme = "synchroniser"
