@@ -21,6 +21,14 @@ report_figure macro_clock_pins [dict size $macro_clocks]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr $clock_ndr
 
+# Find a net's driving instance
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    error "net [$net getName] has no driver"
+}
+
 # Find the leaf nets of a clock net's tree, ahead of any clock gate
 proc tree_leaves {net} {
     set leaves {}
@@ -43,14 +51,6 @@ proc tree_leaves {net} {
         set nets $next
     }
     return $leaves
-}
-
-# Find a net's driving instance
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-    }
-    error "net [$net getName] has no driver"
 }
 
 # Give each SRAM a buffer of its own beside the nearest leaf buffer of its clock's tree
@@ -111,6 +111,141 @@ repair_clock_tree -max_skew $clock_max_skew -max_slew $clock_max_slew
 set ::clock_tree_built 1
 read_mode_constraints
 estimate_parasitics -placement
+report_scene_slack
+
+# Find the slowest edge at the loads of a net
+proc worst_load_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
+
+# Find the next larger cell in a list of sizes
+proc next_size {master sizes} {
+    set index [lsearch -exact $sizes [$master getName]]
+    if {$index < 0 || $index + 1 >= [llength $sizes]} { return "" }
+    return [[ord::get_db] findMaster [lindex $sizes [expr {$index + 1}]]]
+}
+
+# Split a net's loads into groups that lie near each other
+proc load_groups {loads limit} {
+    set groups [lmap load $loads { lassign $load iterm x y; list [list $iterm] $x $y $x $y }]
+    while {1} {
+        set best {}
+        set best_span inf
+        for {set i 0} {$i < [llength $groups]} {incr i} {
+            lassign [lindex $groups $i] - ax0 ay0 ax1 ay1
+            for {set j [expr {$i + 1}]} {$j < [llength $groups]} {incr j} {
+                lassign [lindex $groups $j] - bx0 by0 bx1 by1
+                set span [expr {max($ax1, $bx1) - min($ax0, $bx0) + max($ay1, $by1) - min($ay0, $by0)}]
+                if {$span <= $limit && $span < $best_span} {
+                    set best_span $span
+                    set best [list $i $j]
+                }
+            }
+        }
+        if {![llength $best]} { return [lmap group $groups { lindex $group 0 }] }
+        lassign $best i j
+        lassign [lindex $groups $i] a ax0 ay0 ax1 ay1
+        lassign [lindex $groups $j] b bx0 by0 bx1 by1
+        set merged [list [concat $a $b] [expr {min($ax0, $bx0)}] [expr {min($ay0, $by0)}] [expr {max($ax1, $bx1)}] [expr {max($ay1, $by1)}]]
+        set groups [lreplace [lreplace $groups $j $j] $i $i $merged]
+    }
+}
+
+# Find an instance's centre
+proc inst_center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Give every group of a net's loads but the first a copy of its driver, placed beside it
+proc split_net {net driver groups} {
+    set block [ord::get_db_block]
+    set input [[$driver findITerm A] getNet]
+    lassign [inst_center $driver] x y
+    set name [$driver getName]
+    set index 0
+    foreach group [lrange $groups 1 end] {
+        incr index
+        while {[$block findInst clkbuf_split_${index}_$name] ne "NULL"} { incr index }
+        set copy [odb::dbInst_create $block [$driver getMaster] clkbuf_split_${index}_$name]
+        set copy_net [odb::dbNet_create $block clknet_split_${index}_$name]
+        $copy_net setSigType CLOCK
+        if {[$net getNonDefaultRule] ne "NULL"} { $copy_net setNonDefaultRule [$net getNonDefaultRule] }
+        [$copy findITerm A] connect $input
+        [$copy findITerm Y] connect $copy_net
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+    }
+}
+
+# Speed up the slow nets behind clock gates
+# A gate's registers can lie over the whole die height, and a few nets behind gates kept edges
+# near the clock-path slew limit at the slow corner after the tree repair.
+# Each net slower than clock_gated_slew gets a larger driver, and one that is still slow at the
+# largest clock buffer is split into near groups of loads, each driven by a copy of the buffer
+# beside the original, so the subtree keeps its depth. Gates are sized the same way.
+set clock_gated_slew 60
+set clock_group_span 40
+set group_span [expr {round($clock_group_span * $dbu)}]
+set gate_sizes {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R}
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates $inst }
+}
+set sized 0
+set split 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+    set changed 0
+    foreach gate $gates {
+        set nets [list [[$gate findITerm GCLK] getNet]]
+        while {[llength $nets]} {
+            set net [lindex $nets 0]
+            set nets [lrange $nets 1 end]
+            if {$net eq "NULL"} continue
+            set loads {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set inst [$iterm getInst]
+                lappend loads [list $iterm {*}[inst_center $inst]]
+                if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} { lappend nets [[$inst findITerm Y] getNet] }
+            }
+
+            # Size the driver up step by step, then split
+            set driver [net_driver $net]
+            set sizes [expr {[string match ICG* [[$driver getMaster] getName]] ? $gate_sizes : $clock_buffers}]
+            set slew [worst_load_slew $net]
+            while {$slew > $clock_gated_slew && [set master [next_size [$driver getMaster] $sizes]] ne ""} {
+                $driver swapMaster $master
+                incr sized
+                incr changed
+                set slew [worst_load_slew $net]
+            }
+            if {$slew <= $clock_gated_slew || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} continue
+            set groups [load_groups $loads $group_span]
+            if {[llength $groups] < 2} continue
+            split_net $net $driver $groups
+            report_figure gated_split_[$driver getName] "[format %.1f $slew] ps, [llength $groups] groups"
+            incr split
+            incr changed
+        }
+    }
+    report_figure gated_pass_${pass}_changes $changed
+    if {!$changed} break
+    detailed_placement
+    estimate_parasitics -placement
+}
+report_figure gated_cells_sized $sized
+report_figure gated_nets_split $split
 report_scene_slack
 
 # Repair setup, then hold with a margin, in both modes at both corners
