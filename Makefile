@@ -89,7 +89,7 @@ $(RUN)/stitched.stamp: $(RUN)/placed.stamp FORCE
 	$(call stamp,$< $(FLOW_SCRIPTS) $(FUNC_SDC) flow/scan_stitch.tcl,)
 
 $(RUN)/cts.stamp: $(RUN)/stitched.stamp FORCE
-	$(call stamp,$< $(FLOW_SCRIPTS) $(MODE_SDC) flow/cts.tcl,)
+	$(call stamp,$< $(FLOW_SCRIPTS) $(MODE_SDC) flow/cts.tcl flow/scan_restitch.tcl,)
 
 $(RUN)/global_route.stamp: $(RUN)/cts.stamp FORCE
 	$(call stamp,$< $(FLOW_SCRIPTS) $(MODE_SDC) flow/global_route.tcl,)

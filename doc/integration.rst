@@ -569,7 +569,8 @@ folder's ``handoff/``, from the final layout. Use ``THREADS=4`` and the
      - ``make handoff``, the same netlist as ``final.v``, without fill
    * - Scan chain list
      - ``sheave_ren_chains.txt``
-     - ``make handoff``, from the scan stitching
+     - ``make handoff``, in the order that the clock-tree stage gives the
+       chains, by clock-tree leaf
    * - Constraints of ``func`` and ``shift`` at SS, TT and FF
      - ``sheave_ren_func_SS.sdc`` to ``sheave_ren_shift_FF.sdc``, six files
      - ``make handoff``, one session for each mode and corner, on that

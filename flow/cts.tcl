@@ -248,6 +248,9 @@ report_figure gated_cells_sized $sized
 report_figure gated_nets_split $split
 report_scene_slack
 
+# Reorder the scan chains by clock-tree leaf
+source [file dirname [info script]]/scan_restitch.tcl
+
 # Repair setup, then hold with a margin, in both modes at both corners
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
