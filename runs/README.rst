@@ -329,9 +329,75 @@ decided something follows the table.
      - +12.8
      - 0
      - +9.6
-     - not read
+     - 1,236
      - 0
      - 111,346
+     - 139.9 x 209.8
+   * - trial-leaf-slew-70
+     - 8b74665 + change
+     - 8
+     - final, flow report
+     - +4.0
+     - not read
+     - +10.8
+     - 1,079
+     - 0
+     - 110,970
+     - 139.9 x 209.8
+   * - trial-hold-margin-5
+     - 8b74665 + change
+     - 8
+     - final, flow report
+     - +0.8
+     - not read
+     - +9.8
+     - 1,171
+     - 0
+     - 111,546
+     - 139.9 x 209.8
+   * - trial-reset-clock-scan
+     - 8b74665 + change
+     - 8
+     - final, flow report
+     - +1.7
+     - not read
+     - +12.1
+     - 1,157
+     - 0
+     - 108,870
+     - 139.9 x 209.8
+   * - trial-leaf-slew-40
+     - 8b74665 + change
+     - 8
+     - final, flow report
+     - +1.5
+     - not read
+     - +11.8
+     - 1,405
+     - 0
+     - 108,269
+     - 139.9 x 209.8
+   * - trial-recover-power
+     - 8b74665 + change
+     - 8
+     - final, flow report
+     - +5.7
+     - not read
+     - +12.0
+     - 1,158
+     - 0
+     - 108,857
+     - 139.9 x 209.8
+   * - trial-snapshot-gaps
+     - 8b74665 + change
+     - 8
+     - global route
+     - -51.1 at placement
+     - not read
+     - not read
+     - 2,378
+     - not routed
+     - not counted
      - 139.9 x 209.8
 
 Records

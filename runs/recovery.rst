@@ -268,8 +268,50 @@ layouts.
      - 9,623
      - not counted
      - +12.8 by sign-off
-     - not read
+     - 1,236
      - 42.4
+   * - The same, leaves of the tree aimed at 70 ps
+     - 110,970
+     - 9,234
+     - 18,596
+     - +4.0
+     - 1,079
+     - 43.1
+   * - The same, hold margin of 5 ps
+     - 111,546
+     - 8,963
+     - 18,565
+     - +0.8
+     - 1,171
+     - 42.5
+   * - The same, scan chains ordered by clock leaf
+     - 108,870
+     - 6,851
+     - 18,623
+     - +1.7
+     - 1,157
+     - 41.8
+   * - The last, leaves aimed at 40 ps
+     - 108,269
+     - 6,363
+     - 18,142
+     - +1.5
+     - 1,405
+     - 42.6
+   * - The last but one, power recovered at global route
+     - 108,857
+     - 6,837
+     - 18,623
+     - +5.7
+     - 1,158
+     - 41.8
+   * - The last but two, logic kept out of the snapshot gaps
+     - not routed
+     - not routed
+     - not routed
+     - -51.1 at placement
+     - 2,378
+     - not routed
 
 **No repair inside global placement.** Timing-driven global placement ran
 with ``-keep_resize_below_overflow 0``, so that its repair passes left the
@@ -334,10 +376,57 @@ sign-off's ``crossings``, ``slack`` (+12.8 ps setup, +9.6 ps hold) and
 The layout holds 111,346 cells and 9,623 hold buffers. With the same netlist
 and no split at all, the clock-tree stage already adds about 1,130 more hold
 buffers than release 1.0, so most of the rise comes from the reset change
-and its new tree, not from the split. Neither form is taken yet. The SRAM clock
+and its new tree, not from the split. The second form is taken. The SRAM clock
 buffers, 12 to 36 um from the leaf net that feeds them, see 36 to 39 ps of
 slew and keep at least 67 ps of setup and 73 ps of hold slack on every SRAM
 path of release 1.0, so that distance does no harm.
+
+The next trials start from the second form, at four threads, from the
+stage that each changes.
+
+**Leaves of the tree aimed at other slews.** The tree builder aims its
+leaves at 50 ps at the registers. Aimed at 70 ps, it built 1,359 buffers in
+place of 1,748 (1,079 leaves in place of 1,481), but the estimate rose to
+43.1 mW, the clock group alone from 9.5 to 10.8 mW. Slower edges raise the
+internal power of every flop and gate on the tree by more than the fewer
+buffers save. Aimed at 40 ps, on the layout with scan chains ordered by
+leaf, the tree grew to 1,943 buffers and the clock group to 10.2 mW. The
+aim stays at 50 ps.
+
+**Hold margin of 5 ps.** Hold repair at the clock tree, at global route and
+on the routed layout aimed at 5 ps in place of 10 ps. It saved 660 hold
+buffers and no power (42.5 mW), and would have halved the hold slack that
+sign-off reads. Not taken.
+
+**Scan chains ordered by clock leaf, with the reset and clock-net
+changes.** The order by leaf, applied after the slow gated nets are split,
+cut the hold buffers from 9,623 to 6,851 and the cells from 111,346 to
+108,870. The estimate fell from 42.35 to 41.8 mW, and setup at SS ended at
++1.7 ps in the flow's report. Every chain keeps its length. Taken.
+
+**Power recovered at global route.** ``repair_timing -recover_power 100``
+after hold repair at the global-route stage, on the layout with scan chains
+ordered by leaf, left the netlist almost as it was: 13 fewer cells and the
+same estimate. No path had slack beyond the margin for it to give. Ruled
+out.
+
+**Logic kept out of the snapshot gaps.** At the clock-tree stage of the
+second form, the seven gaps of the west snapshot column hold 77 to 203
+cells each and those of the east column 156 to 264, in the channels that
+the lanes' wires need to cross the columns. With soft blockages over the 14
+gaps, the placer moved those cells into the map region. Setup at placement
+fell from +12.6 to -51.1 ps, and global routing overflowed by 2,378 tracks,
+with the hot spot moved to the map at (67 um, 85 um). Ruled out at global
+route. A probe of global routing alone on the clock-tree database, with
+signals allowed on M8, cut the overflow from 1,093 to 919 tracks. The bump
+straps leave M8 a routing capacity of 19,221 against 473,106 on M6, so it
+adds little. Not taken.
+
+The overflow therefore comes from the number of lanes' wires that cross
+the east column between the map and the output stage, more than its gaps
+and M6 over its macros carry at this outline. Neither fewer cells at the
+column nor another layer removes it, and detailed routing clears it in
+every trial.
 
 Unchecked
 ---------
@@ -346,7 +435,8 @@ The placement and clock-tree reruns behind the stage counts and the hold
 table were one-off sessions on copies of the stage databases. They are not
 part of the flow, and their scripts are not kept. The trials were judged on
 the flow's own reports and the power estimate. None had a whole sign-off
-run, and only the last two had sign-off's crossings, slack and electrical
-checks.
+run, and only the reset and clock-net trials had sign-off's crossings, slack
+and electrical checks. The later trials were judged on one run each at four
+threads, with no second draw.
 Neither the power estimate nor ``make power-classes`` was run on the trial
 of scan order for four ops or idle.
