@@ -6,7 +6,7 @@ readings that worked concrete cases through it by hand. A second reading of
 the plan added cases S1 to S5, and a review of the change to eight lanes with
 clock gating added R13 to R17, and a review of the first sign-off runs on
 the final layout added L1 and L2. A reading of release 1.0 and a sign-off run
-from a clean clone on a slower machine added F0, F2 and F5. Each row gives the failing case, its severity,
+from a clean clone on a slower machine added F0 to F5. Each row gives the failing case, its severity,
 the fix that the specification now carries, and the bench run (``test=NAME``)
 or layout run that covers it. The state of each run is in the README.
 
@@ -221,6 +221,20 @@ or layout run that covers it. The state of each run is in the README.
      - The configuration multiplies every time-out by four (``patience``).
        The README gives the audit's time and the whole run's.
      - Release run release-1.0.1, from a clean clone.
+   * - F1
+     - The scan bypass of the core reset synchroniser was an inferred
+       multiplexer. Synthesis built it as an OA222 with a redundant
+       consensus term, so ``rst_n`` reached the core registers past the
+       synchroniser, and sign-off listed an ``other`` crossing that it
+       cannot verify.
+     - serious
+     - The bypass is an inverter and an AO22 from the kit, instantiated in
+       the synchroniser and kept by synthesis and layout, as the clock gate
+       is. With ``scan_mode`` at 0 the port reset is blocked, and the
+       ``reset`` scheme alone describes the crossing.
+     - ``crossings`` without the ``other`` entry, the reset runs on the final
+       netlist and own check ``reset_x``, in the whole sign-off run
+       signoff-10 and the release run release-1.1.
    * - F2
      - The hand-off constraints sourced the sign-off installation's helper
        by its path to set the port budgets' reference, so the core could not
@@ -230,6 +244,33 @@ or layout run that covers it. The state of each run is in the README.
        for each mode and corner (integration notes, Hand-off constraints).
      - Own check ``handoff_sdc`` in ``make handoff-compare``, run
        release-1.0.1.
+   * - F3
+     - The worst clock-pin slew at SS, 91.3 ps against 100 ps, was at a
+       leaf below a clock gate whose ICGx1 drove one root buffer for
+       registers spread over up to 140 um. The clock pins of 11 snapshot
+       macros stood 12 to 36 um from their leaf buffer.
+     - minor
+     - After the tree's repair, each gated clock net slower than 60 ps at
+       SS gets a larger driver, and one still slow at BUFx12f is split into
+       groups of 40 um, each with a copy of the driver. The macros' clock
+       buffers stay: they see 36 to 39 ps of slew, and every SRAM path of
+       release 1.0 keeps at least 67 ps of setup and 73 ps of hold slack
+       (run record Power and cell recovery, Trials).
+     - Own check ``clock_slew`` at every corner, in the whole sign-off run
+       signoff-10 and the release run release-1.1.
+   * - F4
+     - Global routing of the release build ended with 1,243 overflowing
+       tracks, most of them horizontal at the east snapshot column's pin
+       edge, and detailed routing went ahead.
+     - minor
+     - Not fixed. The lanes' wires between the map and the output stage
+       cross the east column through its gaps and on M6 over its macros,
+       and more of them cross than those carry at this outline. Half
+       density at the pin edge, logic kept out of the gaps and M8 for
+       signals were tried, and none ends global routing without overflow
+       (run record Power and cell recovery, Trials).
+     - Router violations, DRC and ``routing`` in every sign-off run, which
+       the overflow has never broken.
    * - F5
      - The README did not say what sign-off leaves unchecked: random
        simulation for part of equivalence, the DRC windows and the reset's
