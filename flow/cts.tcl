@@ -251,6 +251,63 @@ report_scene_slack
 # Reorder the scan chains by clock-tree leaf
 source [file dirname [info script]]/scan_restitch.tcl
 
+# Find the registers that launch or capture at the ports of clk
+proc port_registers {} {
+    set inputs {dec_valid dec_lane_valid[*] dec_uop[*] dsp_credit cmt_* rdr_*}
+    set outputs {dec_ready dsp_valid dsp_group[*] dsp_slot_valid[*] dsp_slot_kind[*] dsp_uop[*] dsp_dst_map[*] dsp_src_map[*]}
+    for {set chain 0} {$chain < $::scan_core_chains} {incr chain} {
+        lappend inputs "scan_in\[$chain\]"
+        lappend outputs "scan_out\[$chain\]"
+    }
+    set paths [find_timing_paths -from [get_ports $inputs] -to [get_clocks clk] -path_delay max \
+                   -group_path_count 100000 -endpoint_path_count 1]
+    lappend paths {*}[find_timing_paths -from [get_clocks clk] -to [get_ports $outputs] -path_delay max \
+                          -group_path_count 100000 -endpoint_path_count 50 -unique_paths_to_endpoint]
+    set pins [dict create]
+    foreach path $paths {
+        foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
+            if {[get_property $pin is_port]} continue
+            set cell [$pin instance]
+            if {![regexp {^(DFF|SDF)} [get_property $cell ref_name]]} continue
+            dict set pins [get_full_name $cell] [get_pins [get_full_name $cell]/CLK]
+        }
+    }
+    return [dict values $pins]
+}
+
+# Delay the port registers that are clocked well before the others
+# The specification bounds the spread of the port registers' clock at SS to 45 ps about their mean.
+# The reset and clock-net changes left the output stage's registers, behind two clock gates, up to
+# 41 ps early by placement estimate. A leaf that clocks early port registers gets a copy of its
+# driver buffer, or a BUFx8 behind a gate, ahead of all its loads, since delaying only some of
+# them would hasten the rest.
+set port_skew_target 25
+set delayed 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+    set arrivals {}
+    foreach pin [port_registers] { lappend arrivals $pin [get_property $pin arrival_max_rise] }
+    set values [dict values $arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    report_figure port_skew_pass_$pass [format "%d registers, mean %.1f ps, %.1f to %+.1f ps about it" \
+        [llength $values] $mean [expr {[tcl::mathfunc::min {*}$values] - $mean}] [expr {[tcl::mathfunc::max {*}$values] - $mean}]]
+    set early {}
+    dict for {pin arrival} $arrivals {
+        if {$arrival < $mean - $port_skew_target} { lappend early [get_full_name [get_nets -of_objects $pin]] }
+    }
+    if {![llength $early]} break
+    foreach net [lsort -unique $early] {
+        set master [[net_driver [$block findNet $net]] getMaster]
+        set cell [expr {[string match BUF* [$master getName]] ? [$master getName] : [lindex $clock_buffers 1]}]
+        set buffer [insert_buffer -buffer_cell $cell -net [get_nets $net] \
+                        -buffer_name clkbuf_port_$delayed -net_name clknet_port_$delayed]
+        [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet] setSigType CLOCK
+        incr delayed
+    }
+    detailed_placement
+    estimate_parasitics -placement
+}
+report_figure port_delay_buffers $delayed
+
 # Repair setup, then hold with a margin, in both modes at both corners
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
