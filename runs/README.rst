@@ -388,6 +388,17 @@ decided something follows the table.
      - 0
      - 108,857
      - 139.9 x 209.8
+   * - trial-port-skew
+     - eb262b2 + change
+     - 8
+     - final, flow report
+     - +6.4
+     - not read
+     - +11.9
+     - 2,107
+     - 0
+     - 110,093
+     - 139.9 x 209.8
    * - trial-snapshot-gaps
      - 8b74665 + change
      - 8

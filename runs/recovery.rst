@@ -291,21 +291,28 @@ layouts.
      - +1.7
      - 1,157
      - 41.8
-   * - The last, leaves aimed at 40 ps
+   * - Scan order by leaf, leaves aimed at 40 ps
      - 108,269
      - 6,363
      - 18,142
      - +1.5
      - 1,405
      - 42.6
-   * - The last but one, power recovered at global route
+   * - Scan order by leaf, power recovered at global route
      - 108,857
      - 6,837
      - 18,623
      - +5.7
      - 1,158
      - 41.8
-   * - The last but two, logic kept out of the snapshot gaps
+   * - Scan order by leaf, port registers' leaves delayed
+     - 110,093
+     - 6,385
+     - 19,031
+     - +6.4
+     - 2,107
+     - 42.2
+   * - The reset and clock-net changes, logic kept out of the snapshot gaps
      - not routed
      - not routed
      - not routed
@@ -428,6 +435,22 @@ and M6 over its macros carry at this outline. Neither fewer cells at the
 column nor another layer removes it, and detailed routing clears it in
 every trial.
 
+**Port-register skew of the combined layout.** The layout with the reset
+bypass, the second form of the clock-net fix and the scan order by leaf
+passed its flow checks and equivalence, but flat timing at SS on its
+extracted wires put the clock of the 2,533 port registers of ``clk`` from
+44.3 ps before to 35.9 ps after their mean, against the specification's
+45 ps (release 1.0: 29.7 ps before, by the same script). The earliest were
+the output stage's ``dsp_src_map`` registers behind two clock gates. The
+new netlist's tree is about 46 ps later on average and spreads wider, so
+the clock-tree stage now delays the leaves that clock port registers more
+than 25 ps early by placement estimate, with a copy of the leaf's driver
+ahead of all its loads. Three passes put in 42 buffers and left the port
+registers from 29.6 ps before to 31.6 ps after their mean at SS. The layout
+then held 110,093 cells, 6,385 of them hold buffers, setup ended at +6.4 ps
+in the flow's report, global routing overflowed by 2,107 tracks and the
+estimate read 42.2 mW. This is the layout of release 1.1.
+
 Unchecked
 ---------
 
@@ -437,6 +460,7 @@ part of the flow, and their scripts are not kept. The trials were judged on
 the flow's own reports and the power estimate. None had a whole sign-off
 run, and only the reset and clock-net trials had sign-off's crossings, slack
 and electrical checks. The later trials were judged on one run each at four
-threads, with no second draw.
+threads, with no second draw. The port-register skew figures come from a
+one-off flat session at SS on the extracted wires, which is not kept either.
 Neither the power estimate nor ``make power-classes`` was run on the trial
 of scan order for four ops or idle.
