@@ -21,6 +21,43 @@ global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 repair_design -case_ports
 
+# Chain the reset bypasses' scan_mode pins through a buffer beside each synchroniser
+# Case analysis holds scan_mode still in both modes, so repair never buffers its net, and the
+# synchronisers lie up to 120 um apart: the net's edges reached 305 ps at SS. Each synchroniser
+# gets a buffer beside it, fed from the one before, the nearest to the port buffer first. The
+# bypass cells lose their dont_touch while the buffers go in, which insert_buffer refuses otherwise.
+proc centre_um {cell} {
+    set box [[[ord::get_db_block] findInst [get_full_name $cell]] getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+set mode_buffer [lindex [get_cells scan_mode_buffer*] 0]
+lassign [centre_um $mode_buffer] from_x from_y
+set synchronisers {}
+foreach bypass [get_cells *.u_bypass] {
+    set prefix [string range [get_full_name $bypass] 0 end-[string length .u_bypass]]
+    lassign [centre_um $bypass] x y
+    lappend synchronisers [list $prefix $x $y [expr {abs($x - $from_x) + abs($y - $from_y)}]]
+}
+[$block findInst [get_full_name $mode_buffer]] swapMaster [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set mode_buffers [list $mode_buffer]
+set bypass_cells [concat [get_cells *.u_bypass] [get_cells *.u_mode_inverter]]
+unset_dont_touch $bypass_cells
+set remaining [lsort -real -index 3 $synchronisers]
+while {[llength $remaining]} {
+    lassign [lindex $remaining 0] prefix x y
+    set pins {}
+    foreach synchroniser $remaining {
+        set name [lindex $synchroniser 0]
+        lappend pins [get_pins $name.u_bypass/A1] [get_pins $name.u_mode_inverter/A]
+    }
+    lappend mode_buffers [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $pins \
+        -location [list $x $y] -buffer_name scan_mode_sync -net_name scan_mode_sync]
+    set remaining [lrange $remaining 1 end]
+}
+set_dont_touch [concat $bypass_cells $mode_buffers]
+report_figure scan_mode_sync_buffers [expr {[llength $mode_buffers] - 1}]
+
 # Repair setup, swapping thresholds by slack
 set_opt_config -keep_sizing_vt 0
 repair_timing -setup -setup_margin $setup_margin
