@@ -105,8 +105,19 @@ run_check handoff_sdc {
     # Measure every port and the internal paths
     set rows [concat [measure_ports] [internal_slack]]
     if {$view eq "project"} {
+
+        # Measure the ports again without common-path credit, as the hand-off constraints see them
+        # Without the credit another launch register can become a port's worst, so the slack that the
+        # hand-off constraints must give is measured, not derived from the worst path's credit.
+        set ::sta_crpr_enabled 0
+        set uncredited {}
+        foreach row [measure_ports] { dict set uncredited [lrange $row 0 2] [lindex $row 4] }
+        set ::sta_crpr_enabled 1
         set output [open $rows_file w]
-        foreach row $rows { puts $output $row }
+        foreach row $rows {
+            set key [lrange $row 0 2]
+            puts $output [list {*}$row [expr {[dict exists $uncredited $key] ? [dict get $uncredited $key] : "-"}]]
+        }
         close $output
         progress "$mode $corner: [llength $rows] rows in $rows_file"
         check_pass "$mode $corner project rows"
@@ -116,8 +127,8 @@ run_check handoff_sdc {
     set input [open [input_file SDC_PROJECT_ROWS]]
     set project {}
     foreach line [split [string trim [read $input]] \n] {
-        if {[catch {llength $line} count] || $count != 6} { check_fail - "unparsed line: $line" }
-        dict set project [lrange $line 0 2] [lrange $line 3 5]
+        if {[catch {llength $line} count] || $count != 7} { check_fail - "unparsed line: $line" }
+        dict set project [lrange $line 0 2] [lrange $line 3 6]
     }
     close $input
     if {[dict size $project] != [llength $rows]} {
@@ -135,7 +146,7 @@ run_check handoff_sdc {
             lappend misses "$key: no project row"
             continue
         }
-        lassign [dict get $project $key] project_delay project_slack project_credit
+        lassign [dict get $project $key] project_delay project_slack project_credit uncredited_slack
         if {$delay eq "-" || $project_delay eq "-"} {
             if {$delay ne $project_delay} { lappend misses "$key: delay $delay against $project_delay" }
             if {$name ne "internal"} continue
@@ -151,12 +162,15 @@ run_check handoff_sdc {
         }
 
         # Judge the slack, which differs only by the credit that a reference pin shares with the launch
-        set project_credit [expr {$project_credit eq "-" ? 0 : $project_credit}]
-        set credit [expr {$credit eq "-" ? 0 : $credit}]
-        set lost [expr {$project_credit - $credit}]
-        if {abs(($project_slack - $slack) - $lost) > 0.01} {
-            lappend misses "$key: slack $slack against $project_slack ps, credit $credit against $project_credit"
+        if {$name eq "internal"} {
+            set expected $project_slack
+        } else {
+            set expected $uncredited_slack
         }
+        if {![string is double -strict $expected] || abs($slack - $expected) > 0.01} {
+            lappend misses "$key: slack $slack against $expected ps without credit ($project_slack ps with it)"
+        }
+        set lost [expr {$project_slack - $slack}]
         set largest_credit [expr {max($largest_credit, $lost)}]
         if {$name ne "internal" && ($worst_port eq "" || $slack < [lindex $worst_port 2])} {
             set worst_port [list $name $side $slack $project_slack]
