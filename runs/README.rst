@@ -410,6 +410,28 @@ decided something follows the table.
      - not routed
      - not counted
      - 139.9 x 209.8
+   * - signoff-10
+     - 3ceab1b
+     - 8
+     - whole sign-off, FAIL (electrical)
+     - +14.5
+     - 0
+     - +11.5
+     - 2,107
+     - 0
+     - 110,093
+     - 139.9 x 209.8
+   * - release-1.1
+     - 22414f1
+     - 8
+     - clean rebuild, release sign-off, PASS
+     - +9.8
+     - 0
+     - +11.4
+     - 1,260
+     - 0
+     - 106,273
+     - 139.9 x 209.8
 
 Records
 -------
@@ -427,9 +449,9 @@ Records
   traffic, and the bench runs that now check it.
 - Closure: the register bridge's gate enables and the port budgets in both
   modes, which took the block from SIGNOFF OPEN to SIGNOFF PASS.
-- Releases: the release runs of releases 1.0 and 1.0.1 from clean clones,
-  their sign-off verdicts and times, the hand-off views and constraints, and
-  the power and IR reports.
+- Releases: the release runs of releases 1.0, 1.0.1 and 1.1 from clean
+  clones, their sign-off verdicts and times, the hand-off views and
+  constraints, and the power and IR reports.
 - Power and cell recovery: cells and standard-cell power by class on the
   release layout, what the repair and hold buffers serve, and the trials
   toward a layout with fewer cells and less power.

@@ -312,6 +312,13 @@ layouts.
      - +6.4
      - 2,107
      - 42.2
+   * - The last, with the scan_mode chain (release 1.1)
+     - 106,273
+     - 5,032
+     - 17,897
+     - +3.5
+     - 1,260
+     - not run
    * - The reset and clock-net changes, logic kept out of the snapshot gaps
      - not routed
      - not routed
@@ -449,7 +456,110 @@ ahead of all its loads. Three passes put in 42 buffers and left the port
 registers from 29.6 ps before to 31.6 ps after their mean at SS. The layout
 then held 110,093 cells, 6,385 of them hold buffers, setup ended at +6.4 ps
 in the flow's report, global routing overflowed by 2,107 tracks and the
-estimate read 42.2 mW. This is the layout of release 1.1.
+estimate read 42.2 mW. The whole run signoff-10 judged this layout.
+
+**The reset bypasses' scan_mode net.** Run signoff-10 failed only
+``electrical``: the net from the ``scan_mode`` port buffer to the bypass
+cells of the three reset synchronisers, which stand up to 120 um apart,
+had 305 ps of slew at SS against 200 ps. Case analysis holds ``scan_mode``
+constant in both modes, so no repair had buffered it, and the port buffer
+had been sized down to BUFx2. Placement now gives each synchroniser a BUFx4
+beside it, fed from the one before, and keeps the chain and the port buffer
+from resizing. That change at placement moved everything after it: the
+clock tree came out 65 ps earlier on average, no port register needed a
+delayed leaf, and the layout holds 106,273 cells, 5,032 of them hold
+buffers. This is the layout of release 1.1.
+
+Release 1.1 against release 1.0
+-------------------------------
+
+The layout of release 1.1 holds the reset bypass from kit cells, the second
+form of the clock-net fix, the scan order by leaf and the scan_mode chain.
+The step that delays early port registers' leaves ran and found none.
+``make cell-classes`` and ``make power-classes`` in run release-1.1 read it
+as they read release 1.0, on the same machine and at TT.
+
+.. list-table:: Cells by class
+   :header-rows: 1
+
+   * - Class
+     - Release 1.0
+     - Release 1.1
+   * - Clock tree buffers
+     - 1,787
+     - 1,843
+   * - Clock gates
+     - 641
+     - 642
+   * - Registers
+     - 11,050
+     - 11,050
+   * - Hold buffers
+     - 7,733
+     - 5,032
+   * - Repair inverters
+     - 11,857
+     - 10,760
+   * - Repair buffers
+     - 7,097
+     - 7,137
+   * - Port buffers
+     - 1,879
+     - 1,847
+   * - Scan-enable tree
+     - 827
+     - 838
+   * - Other logic
+     - 67,815
+     - 67,124
+   * - All
+     - 110,686
+     - 106,273
+
+.. list-table:: Standard-cell power at full load, TT, in mW
+   :header-rows: 1
+
+   * - Class
+     - Release 1.0
+     - Release 1.1
+   * - Clock tree
+     - 9.455
+     - 11.244
+   * - Clock gates
+     - 0.510
+     - 0.631
+   * - Registers
+     - 13.275
+     - 13.436
+   * - Hold buffers
+     - 2.055
+     - 1.519
+   * - Repair inverters
+     - 4.560
+     - 4.073
+   * - Repair buffers
+     - 4.835
+     - 4.999
+   * - Port buffers
+     - 1.511
+     - 1.481
+   * - Other logic
+     - 8.431
+     - 8.897
+   * - All
+     - 44.632
+     - 46.279
+
+Four ops a cycle take 27.145 mW (58.7% of full load) and idle 3.315 mW
+(7.2%), against 25.876 mW and 2.850 mW. The layout holds 4,413 fewer cells,
+2,701 of them hold buffers and 1,057 repair cells, but spends 1.647 mW more
+at full load. The clock tree alone takes 1.789 mW more: its 1,843 cells
+cover 394.5 um2 against 266.0 um2, and 571 of them are BUFx16f against 2
+in release 1.0 (BUFx8 846 to 251). All 571 stand in the clock-tree stage's
+database. Which step of that stage sized them up, and why the layout before
+the scan_mode chain did not, was not traced. Neither
+recovery target is met, and the README lists both with these figures and
+what limits them.
 
 Unchecked
 ---------
