@@ -1,6 +1,149 @@
 Releases
 ========
 
+Release 1.1
+-----------
+
+Release 1.1 is a new layout at the outline and pins of release 1.0. The
+reset synchronisers' scan bypass is built from kit cells (Sheave-REN design
+review, F1), the slow clock nets behind clock gates get larger or split
+drivers (F3), and the scan chains run in clock-tree leaf order. The
+clock-tree stage also delays the leaves of early port registers, which this
+layout did not need (run record Power and cell recovery, Trials). The whole
+run signoff-10 on commit 3ceab1b wrote ``runs/signoff.csv`` with the new
+figures, but failed ``electrical`` on the ``scan_mode`` net of the reset
+bypasses, which commit 22414f1 buffers. Its own check ``scan_shift`` failed
+too, because the next build rewrote the chain list while the check ran. The
+check passed on that layout's trial build and passes in this release. The
+release was then built and signed off from a clean clone of commit 22414f1
+with an empty build folder and an empty home directory, at eight threads for
+the flow and ``-j 4`` for the sign-off command. The hand-off targets ran
+beside the sign-off command, and other jobs shared the machine.
+
+Run
+~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time
+   * - ``make final gds``
+     - final layout, byte for byte that of a build of the same commit in
+       the working folder
+     - 6 min 28 s
+   * - ``make signoff SIGNOFF_FLAGS=--release``
+     - SIGNOFF PASS, 30 passed, own checks 7 passed, 0 failed
+     - 80 min 53 s
+   * - ``make handoff``
+     - every view, and the constraints of both modes at three corners
+     - 39 s
+   * - ``make handoff-compare``
+     - models within 0.6 ps of flat timing, then a failure of the hand-off
+       constraint check on ``dsp_valid`` at SS, described below
+     - 11 s
+   * - ``make handoff-compare`` at commit 04607e1, in the same folder
+     - models within 0.6 ps of flat timing, every hand-off port delay equal
+       to the project's, and the bad case failed
+     - 35 s
+   * - ``make handoff-power``
+     - 3.315, 27.145 and 46.279 mW of standard-cell power at idle, four ops
+       and full load
+     - 26 min 45 s
+   * - ``make cell-classes`` and ``make power-classes``
+     - 106,273 cells, and classes that add up to the power reports
+     - 27 s and 5 min 3 s
+
+The sign-off command took 66 min 13 s of ``make signoff``, and its timing
+audit of ``func`` at SS ran for about 46 minutes. The record check found all 19
+figures within 2% of those that run signoff-10 wrote on the layout before
+the scan_mode chain (a slack within 2% of the period).
+
+The first ``make handoff-compare`` failed its hand-off constraint check on
+one row. At SS in ``func``, ``dsp_valid`` had 52.584 ps of setup slack under
+the hand-off constraints, where the check expected 59.977 ps, the project's
+69.638 ps less the 9.661 ps of common-path credit of its worst path. Without
+the credit, another launch register becomes that port's worst, and the
+project's constraints give it exactly 52.584 ps. The check had derived the
+expected slack from the wrong path, so commit 04607e1 times the ports a
+second time with the credit off and compares with that. The constraint
+files were right, and ``make handoff-compare`` at that commit, on the same
+build, passed.
+
+The layout files have these SHA-256 hashes. Sign-off's ``electrical`` and
+``slack`` alone had passed on the build in the working folder before the
+release run started.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - SHA-256
+   * - ``final.def``
+     - ``e00add5bc18433271fbcf24236172462fd943d1d0b6828cc1415433c66e01126``
+   * - ``final.odb``
+     - ``a9cde13677dddc064816464127f16dc651a3e28a48fc5e6f33f329c824fbce60``
+   * - ``final.v``
+     - ``f372ad921052eb4e8dbc7071d2c00aeae786a814de1d6fb178e2badf026fdb03``
+   * - ``final.gds``
+     - ``ca9343c8441aec43f7c7c17f531d12dde9173e01d2a6935a941a0ebb9684682d``
+
+Report lines of the release run::
+
+    PASS  mutants      2 of 2 items passed, 3467 s
+    PASS  clocks       16 of 16 items passed, 3971 s
+    PASS  sdc          23 of 23 items passed, 3973 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS sheave_ren: 30 passed; not applicable: frozen, antenna, levels, faults
+    CHECK power_ratio PASS idle=7.3%,half=58.8%
+    CHECK clock_slew PASS 88.1ps
+    CHECK scan_shift PASS 16/16
+    own-checks: 7 passed, 0 failed
+
+.. list-table:: Figures against release 1.0
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - Setup slack
+     - +9.1 ps
+     - +9.8 ps
+   * - Hold slack
+     - +9.0 ps
+     - +11.4 ps
+   * - Worst clock-pin slew at SS (own check)
+     - 91.3 ps, below a clock gate
+     - 88.1 ps, at the root buffer's input
+   * - Port-register skew at SS
+     - 31.6 ps
+     - 24.5 ps
+   * - Sign-off's power at full load
+     - 77.152 mW
+     - 78.9 mW
+   * - Cells as placed
+     - 110,686
+     - 106,273
+   * - Idle and four ops over full load
+     - 6.5%, 58.1%
+     - 7.3%, 58.8%
+
+The final netlist is equivalent to the RTL of release 1.0 (commit 500c110)
+with ``scan_mode`` and ``scan_en`` held low. The equivalence check proved
+it on the final netlist of the working folder's build, with these hashes,
+and its reference written from that RTL in place of the current one.
+
+Unchecked
+~~~~~~~~~
+
+Sign-off reports two things as unchecked: 1,339 of the 35,344 compare
+points of equivalence rest on 20,000 random cycles, and the DRC deck ran on
+66 of the die's 330 windows. Global routing overflowed by 1,260 tracks
+before detailed routing cleared it (Sheave-REN design review, F4).
+The equivalence to the RTL of release 1.0 was run once, by hand, and is no
+make target.
+
 Release 1.0.1
 -------------
 
