@@ -7,11 +7,34 @@ Sheave-REN interface document specifies the behaviour at the ports. This page
 covers the outline, power, clocks and timing that the core must match, what
 the core must provide, and the hand-off views.
 
-Every figure on this page comes from run release-1.0.1 on commit 500c110
-(Sheave-REN runs, Releases, Release 1.0.1), from a clean clone, and each
-section names the make target of its figures. That release has the layout of
-release 1.0 byte for byte, so the figures of ``make handoff-power``, which
-it did not run again, come from run release-1.0 on commit eb9e604.
+Every figure on this page comes from run release-1.1 on commit 22414f1
+(Sheave-REN runs, Releases, Release 1.1), from a clean clone, and each
+section names the make target of its figures. Its ``make handoff-compare``
+ran again at commit 04607e1, with a corrected check, on the same build.
+
+What changed in release 1.1
+---------------------------
+
+Release 1.1 keeps the outline, the pins, their layers and places, the bump
+arrays and the constraints of release 1.0. Its netlist and layout are new,
+so every view of the hand-off changes, and so do these figures.
+
+- The scan bypass of each reset synchroniser is an inverter and an AO22 from
+  the kit, ``u_mode_inverter`` and ``u_bypass``, in place of the gates that
+  synthesis had inferred. With ``scan_mode`` low, ``rst_n`` no longer
+  reaches any register past its synchroniser.
+- The scan chains keep their ports, lengths and flops, but each runs in a
+  new order, by clock-tree leaf. Load the new chain list.
+- The clock trees are new. The mean insertion delay of ``clk`` at SS is
+  317.1 ps, 8.6 ps less than in release 1.0, and that of ``reg_clk``
+  149.6 ps, 73.8 ps more. The timing models and the hand-off constraints
+  carry the new arrivals.
+- Under the hand-off constraints alone, no port now misses timing.
+  ``dsp_valid``, which needed 3.5 ps more than its budget at SS, now has
+  slack to spare.
+- Standard-cell power at full load is 46.279 mW at TT, against 44.632 mW,
+  and the drop at 1.25 times full load is 1.74% on ``VDD`` and 1.88% on
+  ``VSS``, against 1.77% and 1.91% (Power and IR drop, below).
 
 Outline and pins
 ----------------
@@ -98,9 +121,9 @@ centre and 8 um to either side, put the bump centres at these places.
 
 The requirements allow 3% static drop at 1.25 times full-load power. The
 block's own grid, from these bumps down to the cells, takes the share in the
-power table below: at 1.25 times full load it drops 1.77% on ``VDD`` and
-1.91% on ``VSS``. The drops of the levels add, so the bumps, package and
-supply above the block may take only the rest, 1.23% on ``VDD`` and 1.09%
+power table below: at 1.25 times full load it drops 1.74% on ``VDD`` and
+1.88% on ``VSS``. The drops of the levels add, so the bumps, package and
+supply above the block may take only the rest, 1.26% on ``VDD`` and 1.12%
 on ``VSS`` at the block's bumps. These figures count the SRAM power, which
 rests on the typical-only SRAM models, so they are estimates.
 
@@ -123,26 +146,26 @@ timing models hold its insertion delay.
      - ``reg_clk`` mean
      - ``reg_clk`` latest
    * - SS
-     - 247.3
-     - 325.7
-     - 364.7
-     - 64.6
-     - 75.8
-     - 76.5
+     - 244.3
+     - 317.1
+     - 345.8
+     - 126.1
+     - 149.6
+     - 152.9
    * - TT
-     - 185.5
-     - 239.2
-     - 266.8
-     - 49.6
-     - 57.9
-     - 58.5
+     - 184.9
+     - 234.9
+     - 255.5
+     - 93.0
+     - 110.6
+     - 115.1
    * - FF
-     - 150.0
-     - 189.8
-     - 210.6
-     - 41.0
-     - 47.8
-     - 48.4
+     - 150.2
+     - 189.0
+     - 204.2
+     - 74.2
+     - 88.6
+     - 93.4
 
 The port registers are the flops at the end of a path from an input port or
 at the start of a path to an output port. Their skew is the spread of their
@@ -160,44 +183,44 @@ from.
      - FF
    * - Decode
      - 1,045
-     - 43.2 (33.3)
-     - 29.3 (24.2)
-     - 25.9 (20.2)
+     - 33.0 (17.8)
+     - 22.1 (12.8)
+     - 17.8 (11.0)
    * - Dispatch
      - 1,218
-     - 37.8 (20.0)
-     - 28.0 (16.0)
-     - 24.9 (15.1)
+     - 47.5 (28.2)
+     - 27.5 (17.3)
+     - 18.3 (12.2)
    * - Commit and redirect
      - 260
-     - 39.8 (21.9)
-     - 27.4 (14.1)
-     - 20.4 (11.7)
+     - 35.5 (22.6)
+     - 24.5 (12.8)
+     - 18.5 (10.6)
    * - Register port
      - 78
-     - 1.4 (0.7)
-     - 1.1 (0.6)
-     - 1.0 (0.6)
+     - 4.1 (3.2)
+     - 6.6 (4.5)
+     - 7.2 (4.8)
    * - Scan, chains 0 to 14
      - 30
-     - 43.2 (32.5)
-     - 30.2 (22.0)
-     - 22.3 (16.3)
+     - 20.0 (10.1)
+     - 21.0 (11.4)
+     - 21.3 (11.7)
    * - Scan, chain 15
      - 2
-     - 0.2 (0.7)
-     - 0.3 (0.5)
-     - 0.3 (0.4)
+     - 1.9 (1.1)
+     - 3.4 (1.8)
+     - 3.6 (2.1)
 
-Both tables come from run release-1.0.1, ``make handoff-compare``, commit
-500c110. Its flat session at each corner, one corner a session, reads the
+Both tables come from run release-1.1, ``make handoff-compare`` at commit
+04607e1. Its flat session at each corner, one corner a session, reads the
 final layout with that corner's hand-off SPEF and the model constraints, and
 takes each flop's clock arrival with ``get_property PIN arrival_max_rise``
 (``arrival_min_rise`` for the earliest), derates included. The SRAMs' clock
 pins are left out, and the port registers are found by
 ``find_timing_paths`` from the input ports and to the output ports.
 Sign-off's own port-skew check, which counts its arrivals in its own way,
-gives 31.6 ps at SS for the ``clk`` port registers in the same run, against
+gives 24.5 ps at SS for the ``clk`` port registers in the same run, against
 its limit of 45 ps.
 
 Both resets are asynchronous inputs with their own synchronisers. Hold
@@ -247,44 +270,40 @@ exceptions, case analysis, drivers and loads of the block's constraints.
      - ``reg_clk`` late
      - ``reg_clk`` early
    * - SS
-     - 362.565
-     - 315.633
-     - 99.120
-     - 84.757
+     - 358.135
+     - 305.313
+     - 175.525
+     - 153.416
    * - TT
-     - 261.704
-     - 224.315
-     - 71.837
-     - 61.753
+     - 257.243
+     - 220.976
+     - 126.499
+     - 110.834
    * - FF
-     - 202.317
-     - 176.991
-     - 57.187
-     - 49.452
+     - 203.325
+     - 174.200
+     - 99.314
+     - 87.359
 
-At SS a decode input's 405 ps thus becomes an input delay of 767.565 ps for
-setup and 315.633 ps for hold, and a dispatch output's 450 ps becomes an
-output delay of 134.367 ps for setup and -362.565 ps for hold.
+At SS a decode input's 405 ps thus becomes an input delay of 763.135 ps for
+setup and 305.313 ps for hold, and a dispatch output's 450 ps becomes an
+output delay of 144.687 ps for setup and -358.135 ps for hold.
 
 ``make handoff-compare`` reads each file in a session that has neither the
 helper nor any other file, and checks that every port gets the delay that
-the block's own constraints give it, within 0.01 ps, and that the slack of
-every other path is unchanged. Two differences remain, and the check
-reports both.
+the block's own constraints give it, within 0.01 ps. It also checks that
+each port's slack equals the block's own slack with the common-path credit
+turned off, and that the slack of every other path is unchanged. One
+difference remains, and the check reports it.
 
 - The reference register shares the clock tree with the register that
   launches an output, so the block's own constraints give each output check
-  a common-path credit that a figure cannot hold. It is up to 9.7 ps at SS,
-  12.5 ps at TT and 20.1 ps at FF. Under the hand-off constraints alone,
-  ``dsp_valid`` has -3.5 ps of setup slack at SS in ``func``, against
-  +6.2 ps with the credit. Your capture registers are on the core's tree,
-  so no such credit applies at the core. Allow ``dsp_valid`` 3.5 ps more
-  than its budget.
-- ``rst_n`` reaches ``dec_ready`` and ``dsp_valid`` under the reset's
-  ``set_max_delay``, which ignores clock latency. The figure's clock arrival
-  then counts where the reference pin's did not, which gives these two
-  reset paths up to 315.6 ps more slack at SS than the block's own
-  constraints. Bound the reset at the core as the block does.
+  a common-path credit that a figure cannot hold. A port's worst slack
+  falls by up to 52.8 ps at SS, 15.7 ps at TT and 12.5 ps at FF without
+  it. Under the hand-off constraints alone every port still meets timing,
+  the closest being ``dec_valid`` with +17.6 ps of setup slack at SS in
+  ``func``. Your capture registers are on the core's tree, so no such
+  credit applies at the core.
 
 Models against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -309,184 +328,184 @@ from, and the difference is the model's value less the flat one.
      - FF difference
    * - Decode
      - setup
-     - 101.5
-     - 101.5
+     - 115.9
+     - 115.9
      - +0.0
-     - 63.0
-     - 63.0
+     - 63.4
+     - 63.4
      - +0.0
    * - Decode
      - hold
-     - 250.6
-     - 250.6
+     - 230.7
+     - 230.7
      - +0.0
-     - 150.6
-     - 150.6
+     - 139.7
+     - 139.7
      - +0.0
    * - Decode
      - clock to output, late
-     - 674.5
-     - 673.8
+     - 650.4
+     - 649.8
      - +0.6
-     - 394.4
-     - 394.1
+     - 366.4
+     - 366.2
      - +0.3
    * - Decode
      - clock to output, early
-     - 546.8
-     - 546.8
+     - 486.7
+     - 486.7
      - +0.0
-     - 319.2
-     - 319.2
+     - 283.0
+     - 283.0
      - +0.0
    * - Dispatch
      - setup
-     - 2.6
-     - 2.6
+     - -30.4
+     - -30.4
      - +0.0
-     - -7.2
-     - -7.2
+     - -41.9
+     - -41.9
      - +0.0
    * - Dispatch
      - hold
-     - 127.0
-     - 127.0
+     - 169.6
+     - 169.6
      - +0.0
-     - 80.7
-     - 80.7
+     - 120.2
+     - 120.2
      - +0.0
    * - Dispatch
      - clock to output, late
-     - 705.2
-     - 704.1
-     - +1.1
-     - 410.1
-     - 409.7
-     - +0.4
-   * - Dispatch
-     - clock to output, early
-     - 411.2
-     - 411.4
-     - -0.2
-     - 223.3
-     - 223.3
-     - +0.0
-   * - Commit and redirect
-     - setup
-     - -4.5
-     - -4.5
-     - +0.0
-     - -1.4
-     - -1.4
-     - +0.0
-   * - Commit and redirect
-     - hold
-     - 223.2
-     - 223.2
-     - +0.0
-     - 140.4
-     - 140.4
-     - +0.0
-   * - Register port
-     - setup
-     - 342.2
-     - 342.2
-     - +0.0
-     - 165.1
-     - 165.1
-     - +0.0
-   * - Register port
-     - hold
-     - 23.3
-     - 23.3
-     - +0.0
-     - 22.8
-     - 22.8
-     - +0.0
-   * - Register port
-     - clock to output, late
-     - 300.5
-     - 300.1
-     - +0.4
-     - 148.1
-     - 147.9
-     - +0.2
-   * - Register port
-     - clock to output, early
-     - 211.8
-     - 211.9
-     - +0.0
-     - 111.8
-     - 111.8
-     - +0.0
-   * - Scan, chains 0 to 14
-     - setup
-     - -98.3
-     - -98.3
-     - +0.0
-     - -74.0
-     - -74.0
-     - +0.0
-   * - Scan, chains 0 to 14
-     - hold
-     - 228.2
-     - 228.2
-     - +0.0
-     - 146.1
-     - 146.1
-     - +0.0
-   * - Scan, chains 0 to 14
-     - clock to output, late
-     - 600.7
-     - 600.0
+     - 654.9
+     - 654.3
      - +0.6
-     - 317.9
-     - 317.7
-     - +0.2
+     - 374.1
+     - 373.7
+     - +0.4
+   * - Dispatch
+     - clock to output, early
+     - 385.7
+     - 385.7
+     - +0.0
+     - 219.5
+     - 219.6
+     - -0.2
+   * - Commit and redirect
+     - setup
+     - 23.1
+     - 23.1
+     - +0.0
+     - -3.1
+     - -3.1
+     - +0.0
+   * - Commit and redirect
+     - hold
+     - 215.7
+     - 215.7
+     - +0.0
+     - 135.8
+     - 135.8
+     - +0.0
+   * - Register port
+     - setup
+     - 64.2
+     - 64.2
+     - +0.0
+     - 18.4
+     - 18.4
+     - +0.0
+   * - Register port
+     - hold
+     - 88.2
+     - 88.2
+     - +0.0
+     - 57.4
+     - 57.4
+     - +0.0
+   * - Register port
+     - clock to output, late
+     - 559.6
+     - 559.4
+     - +0.3
+     - 274.2
+     - 274.0
+     - +0.3
+   * - Register port
+     - clock to output, early
+     - 266.6
+     - 266.7
+     - +0.0
+     - 143.8
+     - 143.8
+     - +0.0
+   * - Scan, chains 0 to 14
+     - setup
+     - -73.5
+     - -73.5
+     - +0.0
+     - -70.9
+     - -70.9
+     - +0.0
+   * - Scan, chains 0 to 14
+     - hold
+     - 220.0
+     - 220.0
+     - +0.0
+     - 139.6
+     - 139.6
+     - +0.0
+   * - Scan, chains 0 to 14
+     - clock to output, late
+     - 587.9
+     - 587.3
+     - +0.6
+     - 320.9
+     - 320.4
+     - +0.5
    * - Scan, chains 0 to 14
      - clock to output, early
-     - 410.8
-     - 411.0
+     - 385.6
+     - 385.8
      - -0.3
-     - 230.1
-     - 230.2
-     - -0.1
+     - 224.9
+     - 224.9
+     - +0.0
    * - Scan, chain 15
      - setup
-     - 73.5
-     - 73.5
+     - 57.7
+     - 57.7
      - +0.0
-     - 23.5
-     - 23.5
+     - 10.6
+     - 10.6
      - +0.0
    * - Scan, chain 15
      - hold
-     - -10.5
-     - -10.5
+     - 15.8
+     - 15.8
      - +0.0
-     - 7.6
-     - 7.6
+     - 27.6
+     - 27.6
      - +0.0
    * - Scan, chain 15
      - clock to output, late
-     - 315.6
-     - 315.2
+     - 375.2
+     - 374.8
      - +0.4
-     - 160.1
-     - 160.0
-     - +0.2
+     - 194.6
+     - 194.5
+     - +0.1
    * - Scan, chain 15
      - clock to output, early
-     - 268.8
-     - 269.0
+     - 320.6
+     - 320.8
      - -0.2
-     - 138.9
-     - 138.9
+     - 169.2
+     - 169.2
      - +0.0
 
-The table comes from run release-1.0.1, ``make handoff-compare``, commit
-500c110, and is in ``handoff/compare/table_SS.txt`` and ``table_FF.txt``. The
-models follow flat timing to within 1.1 ps, the late clock-to-output arcs
+The table comes from run release-1.1, ``make handoff-compare`` at commit
+04607e1, and is in ``handoff/compare/table_SS.txt`` and ``table_FF.txt``. The
+models follow flat timing to within 0.6 ps, the late clock-to-output arcs
 being the slightly pessimistic ones.
 
 Test
@@ -608,40 +627,40 @@ points above.
      - Drop of ``VDD`` (estimate)
      - Drop of ``VSS`` (estimate)
    * - Idle
-     - 2.850 mW
+     - 3.315 mW
      - 0.000 mW
-     - 2.850 mW
-     - 6.4%
-     - 3.7%
-     - 4.99 mV, 0.71%
+     - 3.315 mW
+     - 7.2%
+     - 4.2%
+     - 3.65 mV, 0.52%
      - 3.85 mV, 0.55%
    * - Four ops a cycle
-     - 25.876 mW
+     - 27.145 mW
      - 32.000 mW
-     - 57.876 mW
-     - 58.0%
-     - 75.5%
+     - 59.145 mW
+     - 58.7%
+     - 75.6%
+     - 8.47 mV, 1.21%
      - 8.53 mV, 1.22%
-     - 7.67 mV, 1.10%
    * - Full load
-     - 44.632 mW
+     - 46.279 mW
      - 32.000 mW
-     - 76.632 mW
+     - 78.279 mW
      - 100%
      - 100%
-     - 9.88 mV, 1.41%
-     - 10.67 mV, 1.52%
+     - 9.74 mV, 1.39%
+     - 10.51 mV, 1.50%
    * - 1.25 times full load, scaled
-     - 55.790 mW
+     - 57.849 mW
      - 40.000 mW
-     - 95.790 mW
+     - 97.849 mW
      -
      -
-     - 12.36 mV, 1.77%
-     - 13.33 mV, 1.91%
+     - 12.17 mV, 1.74%
+     - 13.13 mV, 1.88%
 
-The table comes from run release-1.0, ``make handoff-power``, commit
-eb9e604. Figures marked as estimates rest on the typical-only SRAM
+The table comes from run release-1.1, ``make handoff-power``, commit
+22414f1. Figures marked as estimates rest on the typical-only SRAM
 models. The requirements' ratios are those of standard-cell power. The drop
 at 1.25 times full load is the full-load drop times 1.25, since static drop
 is linear in current. These are the project's own figures for the core's
