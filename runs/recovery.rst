@@ -556,8 +556,12 @@ Four ops a cycle take 27.145 mW (58.7% of full load) and idle 3.315 mW
 at full load. The clock tree alone takes 1.789 mW more: its 1,843 cells
 cover 394.5 um2 against 266.0 um2, and 571 of them are BUFx16f against 2
 in release 1.0 (BUFx8 846 to 251). All 571 stand in the clock-tree stage's
-database. Which step of that stage sized them up, and why the layout before
-the scan_mode chain did not, was not traced. Neither
+database. A rerun of the tree builder alone, with the flow's settings, on
+the stitched database of release 1.1 put 411 BUFx16f into the tree, the
+cell that the flow names for its root. The tree builder thus used the root
+cell at inner levels in this layout, and the rest of the stage added 160
+more. Why the same settings gave release 1.0 only two was not traced. Naming
+a smaller root cell, or none, is the next trial for the clock tree's power. Neither
 recovery target is met, and the README lists both with these figures and
 what limits them.
 
