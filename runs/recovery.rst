@@ -575,6 +575,7 @@ the flow's own reports and the power estimate. None had a whole sign-off
 run, and only the reset and clock-net trials had sign-off's crossings, slack
 and electrical checks. The later trials were judged on one run each at four
 threads, with no second draw. The port-register skew figures come from a
-one-off flat session at SS on the extracted wires, which is not kept either.
+one-off flat session at SS on the extracted wires, and the count of root
+cells from a one-off rerun of the tree builder, neither of which is kept.
 Neither the power estimate nor ``make power-classes`` was run on the trial
 of scan order for four ops or idle.
