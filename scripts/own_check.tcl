@@ -45,15 +45,18 @@ proc read_layout {def_file {corner TT}} {
     progress "read $def_file with the $corner libraries"
 }
 
-# List the driver pins that the parasitics leave out
+# List the driver pins that the parasitics leave out, wholly or in part
 proc unannotated_drivers {} {
     sta::redirect_string_begin
     report_parasitic_annotation -report_unannotated
     set text [sta::redirect_string_end]
-    if {![regexp {Found (\d+) unannotated drivers} $text -> count]} { error "unparsed parasitic annotation" }
+    if {![regexp {Found (\d+) unannotated drivers} $text -> whole]} { error "unparsed parasitic annotation" }
+    if {![regexp {Found (\d+) partially unannotated drivers} $text -> part]} { error "unparsed parasitic annotation" }
+    set count [expr {$whole + $part}]
+    # A partly annotated driver may be followed by its bare loads, indented one space further
     set pins {}
     foreach line [split $text \n] {
-        if {[regexp {^\s+(\S+)$} $line -> pin]} { lappend pins $pin }
+        if {[regexp {^ (\S+)$} $line -> pin]} { lappend pins $pin }
     }
     if {[llength $pins] != $count} { error "the annotation report lists [llength $pins] of $count unannotated drivers" }
     return $pins
