@@ -207,6 +207,37 @@ early: $(RUN)/placed.odb $(MACRO_LIBS)
 	  status=$$?; cat $(RUN)/logs/early.log; \
 	  [ $$status -eq 0 ] && tail -1 $(RUN)/logs/early.log | grep -q "^SIGNOFF PARTIAL"
 
+# Port-register skew of clk at SS on one stage, for a trial before a whole sign-off run
+# The clock-tree stage is timed on placement estimates, global route on its routes and later stages on extracted wires.
+# The extracted wires come from OpenROAD's extraction of the stage's DEF, which is the one sign-off makes. The layout
+# tool's own extraction (PORT_SKEW_EXTRACTION=layout) loads the clock nets more and gave about 1 ps more on release 1.1.
+PORT_SKEW_STAGE ?= final
+PORT_SKEW_EXTRACTION ?= open
+PORT_SKEW_REPORT_DIR ?= $(RUN)/reports
+PORT_SKEW_WORK ?= $(PORT_SKEW_REPORT_DIR)/port_skew
+PORT_SKEW_EXTRACTED := routed eco final
+.PHONY: port-skew
+
+# SPEF of stage $(1) in folder $(2), when the stage is extracted with OpenROAD
+port_skew_spef = $(if $(and $(filter $(1),$(PORT_SKEW_EXTRACTED)),$(filter open,$(PORT_SKEW_EXTRACTION))),$(2)/$(1)_SS.spef)
+
+# Extract stage $(1) from its DEF $(2) into folder $(3), when it needs OpenROAD's extraction
+define port_skew_extract
+$(if $(call port_skew_spef,$(1),$(3)),scripts/run_check.sh port_skew_extract $(3)/$(1)_extract.log \
+	  env EXTRACT_DEF=$(2) EXTRACT_SPEF=$(call port_skew_spef,$(1),$(3)) $(OWN_OPENROAD) scripts/port_skew_extract.tcl || exit 1;)
+endef
+
+# Measure stage $(1) on database $(2), working in folder $(3) and reporting in folder $(4)
+port_skew_env = PORT_SKEW_STAGE=$(1) PORT_SKEW_DB=$(2) PORT_SKEW_SPEF=$(call port_skew_spef,$(1),$(3)) \
+  PORT_SKEW_WORK=$(3) PORT_SKEW_REPORT_DIR=$(4)
+
+port-skew: private THREADS = 4
+port-skew:
+	@$(call port_skew_extract,$(PORT_SKEW_STAGE),$(RUN)/$(PORT_SKEW_STAGE).def,$(PORT_SKEW_WORK)) \
+	  scripts/run_check.sh port_skew $(PORT_SKEW_WORK)/port_skew_$(PORT_SKEW_STAGE).log \
+	    env $(call port_skew_env,$(PORT_SKEW_STAGE),$(RUN)/$(PORT_SKEW_STAGE).odb,$(PORT_SKEW_WORK),$(PORT_SKEW_REPORT_DIR)) \
+	    $(LAYOUT) scripts/port_skew.tcl
+
 # The project's own checks, each ending in a CHECK line
 OWN := build/own
 OWN_CHECKS := power_ratio utilization slvt_share clock_slew scan_shift reset_x gate_idle

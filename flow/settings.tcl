@@ -54,6 +54,8 @@ set clock_max_slew 50
 set macro_clock_buffer BUFx8_ASAP7_75t_L
 set hold_margin 10
 set clock_ndr half
+# The specification's bound on the port registers' clock at SS, 5% of the period about the mean
+set port_skew_limit 45
 
 # Global route
 set clock_min_routing_layer M4
