@@ -215,8 +215,9 @@ PORT_SKEW_STAGE ?= final
 PORT_SKEW_EXTRACTION ?= open
 PORT_SKEW_REPORT_DIR ?= $(RUN)/reports
 PORT_SKEW_WORK ?= $(PORT_SKEW_REPORT_DIR)/port_skew
+PORT_SKEW_CASE := $(PORT_SKEW_WORK)/case
 PORT_SKEW_EXTRACTED := routed eco final
-.PHONY: port-skew
+.PHONY: port-skew port-skew-case
 
 # SPEF of stage $(1) in folder $(2), when the stage is extracted with OpenROAD
 port_skew_spef = $(if $(and $(filter $(1),$(PORT_SKEW_EXTRACTED)),$(filter open,$(PORT_SKEW_EXTRACTION))),$(2)/$(1)_SS.spef)
@@ -236,6 +237,19 @@ port-skew:
 	@$(call port_skew_extract,$(PORT_SKEW_STAGE),$(RUN)/$(PORT_SKEW_STAGE).def,$(PORT_SKEW_WORK)) \
 	  scripts/run_check.sh port_skew $(PORT_SKEW_WORK)/port_skew_$(PORT_SKEW_STAGE).log \
 	    env $(call port_skew_env,$(PORT_SKEW_STAGE),$(RUN)/$(PORT_SKEW_STAGE).odb,$(PORT_SKEW_WORK),$(PORT_SKEW_REPORT_DIR)) \
+	    $(LAYOUT) scripts/port_skew.tcl
+
+# The check must fail the final layout with its earliest port register clocked behind four more buffers
+port-skew-case: private THREADS = 4
+port-skew-case:
+	@mkdir -p $(PORT_SKEW_CASE)
+	@echo "port_skew: building the case, log $(PORT_SKEW_CASE)/late_leaf.log"
+	@CASE_SOURCE_DB=$(RUN)/final.odb CASE_DB=$(PORT_SKEW_CASE)/final_late.odb \
+	  $(LAYOUT) -log $(PORT_SKEW_CASE)/late_leaf.log tests/cases/port_skew_late/late_leaf.tcl > /dev/null 2>&1 || { tail -20 $(PORT_SKEW_CASE)/late_leaf.log; exit 1; }
+	@$(call port_skew_extract,final,$(PORT_SKEW_CASE)/final_late.def,$(PORT_SKEW_CASE)) \
+	  scripts/run_case.sh port_skew $(PORT_SKEW_CASE)/port_skew.log \
+	    "over the limit of [0-9.]+ ps: 1 of [0-9]+ port registers over, farthest u_output.dsp_slot_valid.2.[^ ]* at [+]" \
+	    env $(call port_skew_env,final,$(PORT_SKEW_CASE)/final_late.odb,$(PORT_SKEW_CASE),$(PORT_SKEW_CASE)) \
 	    $(LAYOUT) scripts/port_skew.tcl
 
 # The project's own checks, each ending in a CHECK line
