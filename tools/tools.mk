@@ -7,6 +7,10 @@ SYNTHESIS_SUMMARY = grep -h -E "FLOW-04[0-2]|^fold loop"
 # Layout stages and their reports
 LAYOUT = laypnr -no_init -no_splash -threads $(THREADS) -exit
 
+# Line of the global-route log with the overflow after each pass; the last one is the final figure
+ROUTER_OVERFLOW = Overflow: ([0-9]+) tracks on ([0-9]+) gcell edges
+export ROUTER_OVERFLOW
+
 # Cells that synthesis must not choose: no scan twin, falling edge, latches, and the kit's congested small cells
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DHLx* DLLx*
 
