@@ -79,7 +79,7 @@ MODE_SDC := constraints/sheave_ren_common.sdc constraints/sheave_ren_func.sdc co
 
 stitch: $(RUN)/stitched.odb
 cts: $(RUN)/cts.odb
-global_route: $(RUN)/global_route.odb
+global_route: $(RUN)/global_route.odb $(RUN)/reports/congestion_regions.txt
 route: $(RUN)/routed.odb
 eco: $(RUN)/eco.odb
 final: $(RUN)/final.odb
@@ -92,7 +92,7 @@ $(RUN)/cts.stamp: $(RUN)/stitched.stamp FORCE
 	$(call stamp,$< $(FLOW_SCRIPTS) $(MODE_SDC) flow/cts.tcl flow/scan_restitch.tcl,)
 
 $(RUN)/global_route.stamp: $(RUN)/cts.stamp FORCE
-	$(call stamp,$< $(FLOW_SCRIPTS) $(MODE_SDC) flow/global_route.tcl,)
+	$(call stamp,$< $(FLOW_SCRIPTS) $(MODE_SDC) flow/global_route.tcl flow/regions.tcl,)
 
 $(RUN)/routed.stamp: $(RUN)/global_route.stamp FORCE
 	$(call stamp,$< $(FLOW_SCRIPTS) $(MODE_SDC) flow/detail_route.tcl,)
@@ -106,7 +106,7 @@ $(RUN)/final.stamp: $(RUN)/eco.stamp FORCE
 $(RUN)/stitched.odb: $(RUN)/stitched.stamp | $(RUN)/placed.odb
 $(RUN)/cts.odb: $(RUN)/cts.stamp | $(RUN)/stitched.odb
 $(RUN)/global_route.odb: $(RUN)/global_route.stamp | $(RUN)/cts.odb
-$(RUN)/routed.odb: $(RUN)/routed.stamp | $(RUN)/global_route.odb
+$(RUN)/routed.odb: $(RUN)/routed.stamp | $(RUN)/global_route.odb $(RUN)/reports/congestion_regions.txt
 $(RUN)/eco.odb: $(RUN)/eco.stamp | $(RUN)/routed.odb
 $(RUN)/final.odb: $(RUN)/final.stamp | $(RUN)/eco.odb
 
@@ -116,6 +116,18 @@ $(RUN)/global_route.odb: STAGE_SCRIPT = flow/global_route.tcl
 $(RUN)/routed.odb: STAGE_SCRIPT = flow/detail_route.tcl
 $(RUN)/eco.odb: STAGE_SCRIPT = flow/eco.tcl
 $(RUN)/final.odb: STAGE_SCRIPT = flow/final.tcl
+
+# Overflow of the global route by region and direction, whose sum must be the router's final figure
+.PHONY: congestion-regions
+congestion-regions: $(RUN)/reports/congestion_regions.txt
+$(RUN)/reports/congestion_regions.txt: $(RUN)/global_route.odb $(RUN)/reports/regions.txt scripts/congestion_regions.py
+	python3 scripts/congestion_regions.py --report $(RUN)/reports/congestion.rpt --log $(RUN)/logs/global_route.log \
+	  --regions $(RUN)/reports/regions.txt --overflow-line '$(ROUTER_OVERFLOW)' --output $@
+
+# Region boxes of a global route saved before the stage wrote them
+$(RUN)/reports/regions.txt: | $(RUN)/global_route.odb
+	STAGE=global_route $(LAYOUT) -log $(RUN)/logs/regions.log flow/regions.tcl > /dev/null 2>&1 || { tail -20 $(RUN)/logs/regions.log; exit 1; }
+	@grep -h "^report:" $(RUN)/logs/regions.log
 
 # Picture of the final layout
 final-picture: $(RUN)/reports/final.png

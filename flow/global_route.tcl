@@ -34,3 +34,6 @@ report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} -di
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/global_route_electrical.txt
 
 save_stage global_route
+
+# Region boxes for the congestion report by region
+source [file dirname [info script]]/regions.tcl
