@@ -178,19 +178,21 @@ $(patsubst %,$(RUN)/%.v,placed stitched cts global_route routed eco): $(RUN)/%.v
 	STAGE=$* $(LAYOUT) -log $(RUN)/logs/$*_netlist.log flow/write_netlist.tcl > /dev/null 2>&1 || { tail -20 $(RUN)/logs/$*_netlist.log; exit 1; }
 $(RUN)/final.v: $(RUN)/final.odb ;
 
-# Flow checks of the last stage: constraints, clock gates, macros, supplies, routing and slack, unless pending
+# Flow checks of the last stage: constraints, clock gates, macros, supplies, routing, overflow and slack, unless pending
 flow-checks: private THREADS = 4
-flow-checks: $(RUN)/$(LAST_STAGE).odb
+flow-checks: $(RUN)/$(LAST_STAGE).odb $(if $(filter global_route routed eco final,$(LAST_STAGE)),$(RUN)/reports/congestion_regions.txt)
 	@CHECK_STAGE=$(LAST_STAGE) $(LAYOUT) -log $(RUN)/logs/flow_checks.log flow/check_flow.tcl > /dev/null 2>&1; status=$$?; \
 	  grep -E "^(stage:|PASS|FAIL|PENDING|NOTE)|passed," $(RUN)/logs/flow_checks.log; \
 	  grep -qE "^[0-9]+ passed, [0-9]+ failed" $(RUN)/logs/flow_checks.log || { tail -20 $(RUN)/logs/flow_checks.log; echo "the flow checks did not run to their end"; exit 1; }; \
 	  exit $$status
 
-# The flow checks must fail on a broken copy of the placed design, each item for its own reason
+# The flow checks must fail on a broken copy of the placed design, each item for its own reason, and on
+# the global route of release 1.1, which overflowed
 flow-checks-case: private THREADS = 4
 flow-checks-case: $(RUN)/placed.odb
 	@$(LAYOUT) -log $(RUN)/logs/flow_case_break.log tests/cases/flow_bad/break.tcl > /dev/null 2>&1 || { tail -20 $(RUN)/logs/flow_case_break.log; exit 1; }
 	@if CHECK_STAGE=placed CHECK_DB=$(RUN)/flow_bad.odb CHECK_SDC_DIR=tests/cases/flow_bad CHECK_PENDING=tests/cases/flow_bad/pending \
+	  CHECK_ROUTER_LOG=tools/global_route_overflow.log CHECK_REGION_TABLE=tests/cases/flow_bad/congestion_regions.txt \
 	  $(LAYOUT) -log $(RUN)/logs/flow_case.log flow/check_flow.tcl > /dev/null 2>&1; then echo "the flow checks passed a broken design"; exit 1; fi
 	@grep -E "^(stage:|FAIL|PENDING)|passed," $(RUN)/logs/flow_case.log
 	@grep -qE "^[0-9]+ passed, [1-9][0-9]* failed" $(RUN)/logs/flow_case.log || { echo "the flow checks did not run to their end"; exit 1; }

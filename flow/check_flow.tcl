@@ -1,4 +1,4 @@
-# Flow checks of a stage: constraints, clock gates, macros, supplies, routing and slack
+# Flow checks of a stage: constraints, clock gates, macros, supplies, routing, overflow and slack
 
 source [file dirname [info script]]/setup.tcl
 set stage $::env(CHECK_STAGE)
@@ -8,7 +8,10 @@ set pending_file [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDIN
 set modes {func shift}
 set corners {SS TT FF}
 set clock_tree_stages {cts global_route routed eco final}
+set global_routed_stages {global_route routed eco final}
 set routed_stages {routed eco final}
+set router_log [expr {[info exists ::env(CHECK_ROUTER_LOG)] ? $::env(CHECK_ROUTER_LOG) : "$run_dir/logs/global_route.log"}]
+set region_table [expr {[info exists ::env(CHECK_REGION_TABLE)] ? $::env(CHECK_REGION_TABLE) : "$run_dir/reports/congestion_regions.txt"}]
 
 # Read the pending list
 # A row's first word is its key. An item NAME:CHECK:ITEM of this check is pending under a row keyed
@@ -295,6 +298,58 @@ if {$routed} {
     verdict routing:drc [expr {$count == 0}] "$count violations ([join [lmap {type number} $violations {list $number $type}] ", "]), listed in $report"
 } else {
     puts "NOTE     routing checks wait for a routed stage; $stage is not routed"
+}
+
+# Global-route overflow: the router's final figure within the accepted one, shown by region and direction
+# The figure is the last overflow line of the global-route log. The region table must add up to it.
+if {$stage in $global_routed_stages || [info exists ::env(CHECK_ROUTER_LOG)]} {
+    set problems {}
+    set overflow ""
+    if {![info exists ::env(ROUTER_OVERFLOW)]} {
+        lappend problems "no pattern of the router's overflow line in ROUTER_OVERFLOW"
+    } elseif {![file readable $router_log]} {
+        lappend problems "no log $router_log"
+    } else {
+        set handle [open $router_log]
+        foreach line [split [read $handle] \n] {
+            if {[regexp $::env(ROUTER_OVERFLOW) $line -> tracks]} {
+                if {![string is digit -strict $tracks]} { lappend problems "unparsed overflow line: $line" }
+                set overflow $tracks
+            }
+        }
+        close $handle
+        if {$overflow eq ""} { lappend problems "no overflow line in $router_log" }
+    }
+
+    # Read the table's rows: region, then tracks and gcells horizontal, vertical and in all
+    set rows {}
+    if {![file readable $region_table]} {
+        lappend problems "no region table $region_table"
+    } else {
+        set handle [open $region_table]
+        foreach line [split [read $handle] \n] {
+            if {[regexp {^(\S+)\s+(\d+)\s+\d+\s+(\d+)\s+\d+\s+(\d+)\s+\d+$} $line -> name horizontal vertical total]} {
+                dict set rows $name [list $horizontal $vertical $total]
+            }
+        }
+        close $handle
+        if {![dict exists $rows core]} {
+            lappend problems "no core row in $region_table"
+        } elseif {$overflow ne "" && [lindex [dict get $rows core] 2] != $overflow} {
+            lappend problems "$region_table sums to [lindex [dict get $rows core] 2] tracks, the log to $overflow"
+        }
+    }
+    if {[llength $problems]} {
+        verdict global_route:overflow 0 [join $problems "; "]
+    } else {
+        lassign [dict get $rows core] horizontal vertical
+        set regions [lmap {name figures} [dict remove $rows core] { format "%s %d/%d" $name {*}[lrange $figures 0 1] }]
+        verdict global_route:overflow [expr {$overflow <= $accepted_overflow}] \
+            "final overflow $overflow tracks, $accepted_overflow accepted; horizontal $horizontal, vertical $vertical;\
+            horizontal/vertical by region: [join $regions ", "]" 1
+    }
+} else {
+    puts "NOTE     overflow check waits for a global route; $stage has none"
 }
 
 # Slack in every mode at every corner
