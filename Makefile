@@ -124,6 +124,14 @@ $(RUN)/reports/congestion_regions.txt: $(RUN)/global_route.odb $(RUN)/reports/re
 	python3 scripts/congestion_regions.py --report $(RUN)/reports/congestion.rpt --log $(RUN)/logs/global_route.log \
 	  --regions $(RUN)/reports/regions.txt --overflow-line '$(ROUTER_OVERFLOW)' --output $@
 
+# Picture of the overflowing gcells by direction, with the macros and regions, under the run's name
+RUN_NAME ?= $(RUN)
+.PHONY: congestion-picture
+congestion-picture: $(RUN)/reports/congestion.png
+$(RUN)/reports/congestion.png: $(RUN)/reports/congestion_regions.txt scripts/congestion_picture.py
+	python3 scripts/congestion_picture.py --report $(RUN)/reports/congestion.rpt --regions $(RUN)/reports/regions.txt \
+	  --table $< --run $(RUN_NAME) --output $@
+
 # Region boxes of a global route saved before the stage wrote them
 $(RUN)/reports/regions.txt: | $(RUN)/global_route.odb
 	STAGE=global_route $(LAYOUT) -log $(RUN)/logs/regions.log flow/regions.tcl > /dev/null 2>&1 || { tail -20 $(RUN)/logs/regions.log; exit 1; }
