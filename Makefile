@@ -163,6 +163,13 @@ power-sources: $(RUN)/grid.odb
 $(RUN)/reports/placed.png: $(RUN)/placed.odb flow/picture.tcl
 	STAGE=placed $(VIEWER) flow/picture.tcl > $(RUN)/logs/picture.log 2>&1 || { tail -20 $(RUN)/logs/picture.log; exit 1; }
 
+# Picture of the placed cells by unit, from the registers' names and the registers that other cells drive
+.PHONY: unit-picture
+unit-picture: $(RUN)/reports/placement_units.png
+$(RUN)/reports/placement_units.png: $(RUN)/placed.odb scripts/unit_picture.py
+	python3 scripts/unit_picture.py --def $(RUN)/placed.def $(addprefix --lef ,$(CLASS_LEFS)) --run $(RUN_NAME) \
+	  --output $@ --counts $(RUN)/reports/placement_units.txt
+
 # Floorplan and scan targets of the placed design
 check: $(RUN)/placed.odb
 	CHECK_DEF=$(RUN)/placed.def CHECK_PLANNED_AREA=$$(awk '/^planned_area_um2/ {print $$2}' $(RUN)/reports/floorplan_targets.txt) \
