@@ -21,6 +21,19 @@ report_figure macro_clock_pins [dict size $macro_clocks]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr $clock_ndr
 
+# Give the roots behind clock gates the smallest clock buffer
+# The builder puts the root cell at the root of every sub-tree behind a gate as well. The gated
+# sizing step below sizes up those whose edges then turn slow.
+set gated_roots 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $clock_root_buffer} continue
+    set net [[$inst findITerm A] getNet]
+    if {[llength [$net getBTerms]]} continue
+    $inst swapMaster [[ord::get_db] findMaster [lindex $clock_buffers 0]]
+    incr gated_roots
+}
+report_figure gated_roots_resized $gated_roots
+
 # Find a net's driving instance
 proc net_driver {net} {
     foreach iterm [$net getITerms] {
