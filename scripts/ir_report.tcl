@@ -2,68 +2,7 @@
 
 source [file dirname [info script]]/../flow/setup.tcl
 source [file dirname [info script]]/own_check.tcl
-
-# Read the feed points of each supply net from the grid stage's TOML
-proc read_feed_points {path} {
-    set points [dict create]
-    set number {-?[0-9]+(?:\.[0-9]*)?}
-    set point "\\\[\\s*\"(\\w+)\"\\s*,\\s*($number)\\s*,\\s*($number)\\s*\\\]"
-    set section ""
-    foreach line [split [read_text $path] \n] {
-        set line [string trim $line]
-        if {$line eq "" || [string index $line 0] eq "#"} { continue }
-        if {[regexp {^\[(\w+)\]$} $line -> section]} { continue }
-        if {$section ne "power" || ![regexp {^sources\.(\w+)\s*=\s*\[(.*)\]$} $line -> net list]} {
-            check_fail - "$path: unparsed line: $line"
-        }
-        set feeds {}
-        foreach {match layer x y} [regexp -all -inline $point $list] { lappend feeds [list $layer $x $y] }
-        regsub -all $point $list "" rest
-        if {[string trim $rest " ,"] ne "" || [llength $feeds] == 0} {
-            check_fail - "$path: unparsed feed points of $net"
-        }
-        dict set points $net $feeds
-    }
-    return $points
-}
-
-# Read and write whole files
-proc read_text {path} {
-    set input [open $path]
-    set text [read $input]
-    close $input
-    return $text
-}
-
-proc write_text {path text} {
-    set output [open $path w]
-    puts -nonewline $output $text
-    close $output
-}
-
-# Check that a feed point lies on the net's top-layer wiring
-proc on_top_wiring {net layer x y} {
-    set top_level 0
-    set hit 0
-    foreach swire [$net getSWires] {
-        foreach box [$swire getWires] {
-            if {[$box isVia]} { continue }
-            set box_layer [$box getTechLayer]
-            set top_level [expr {max($top_level, [$box_layer getRoutingLevel])}]
-            if {[$box_layer getName] eq $layer && [$box xMin] <= $x && $x <= [$box xMax] && [$box yMin] <= $y && $y <= [$box yMax]} {
-                set hit 1
-            }
-        }
-    }
-    set layer_level [[[ord::get_db_tech] findLayer $layer] getRoutingLevel]
-    return [expr {$hit && $layer_level == $top_level}]
-}
-
-# Name the instance terminal of a line of the node voltages
-proc worst_place {fields} {
-    lassign $fields instance terminal layer x y
-    return "$instance/$terminal on $layer at ($x, $y) um"
-}
+source [file dirname [info script]]/supply_grid.tcl
 
 # Read the figures that a load run wrote, as a dictionary
 proc read_figures {path} {
@@ -242,27 +181,15 @@ run_check ir_report {
     set_layer_rc -layer M9 -resistance 0.01
 
     # Analyse each supply net from its feed points, at the TT libraries' nominal supply
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
     set figures {}
     set figure_lines [list [format "cells_mw %.4f" [expr {1e3 * $cell_watts}]] [format "srams_mw %.4f" [expr {1e3 * $macro_watts}]] \
                           [format "total_mw %.4f" [expr {1e3 * $total_watts}]]]
     set_pdnsim_net_voltage -net VDD -voltage $supply
     foreach net $nets {
-        set db_net [$block findNet $net]
-        if {$db_net eq "NULL"} { check_fail - "$run: no net $net in $def_file" }
         set level [expr {$net eq "VDD" ? $supply : 0.0}]
-        set source_lines {}
-        foreach feed [dict get $points $net] {
-            lassign $feed layer x y
-            if {![on_top_wiring $db_net $layer [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]} {
-                check_fail - "$run: feed point ($x, $y) of $net is not on its top-layer wiring ($layer)"
-            }
-            lappend source_lines "$x,$y,0,$level"
-        }
         set source_file $work_dir/${run}_$net.sources
         set voltage_file $work_dir/${run}_$net.voltage.csv
-        write_text $source_file "[join $source_lines \n]\n"
+        set feeds [write_sources $net [dict get $points $net] $level $source_file]
         file delete $voltage_file
         tee -variable analysis -quiet [list analyze_power_grid -net $net -vsrc $source_file -voltage_file $voltage_file]
         if {![regexp {Total power\s*:\s*(\S+) W} $analysis -> grid_watts] || ![file isfile $voltage_file]} {
@@ -281,21 +208,7 @@ run_check ir_report {
         }
 
         # Find the worst node
-        set worst -1.0
-        set nodes 0
-        foreach line [lrange [split [read_text $voltage_file] \n] 1 end] {
-            if {$line eq ""} { continue }
-            set fields [split $line ,]
-            set voltage [lindex $fields end]
-            if {![string is double -strict $voltage]} { check_fail - "$run: unparsed line of $voltage_file: $line" }
-            set drop [expr {$net eq "VDD" ? $supply - $voltage : $voltage}]
-            incr nodes
-            if {$drop > $worst} {
-                set worst $drop
-                set worst_line $fields
-            }
-        }
-        if {$nodes == 0} { check_fail - "$run: no nodes in $voltage_file" }
+        lassign [worst_node $net $supply $voltage_file] worst worst_line nodes
         set drop_mv [expr {1e3 * $worst}]
         set drop_pct [expr {100.0 * $worst / $supply}]
         set where [worst_place $worst_line]
@@ -306,7 +219,7 @@ run_check ir_report {
             "" \
             "Supply:        $supply V at TT" \
             [format "Power:         %.3f mW (standard cells %.3f, SRAMs %.3f)" [expr {1e3 * $total_watts}] [expr {1e3 * $cell_watts}] [expr {1e3 * $macro_watts}]] \
-            "Feed points:   [llength $source_lines] from $sources, each into the nearest node of its M9 strap" \
+            "Feed points:   $feeds from $sources, each into the nearest node of its M9 strap" \
             "Resistance:    kit values, M8 and M9 at 0.01 kohm/um" \
             "Terminals:     $nodes cell and SRAM supply terminals" \
             "" \
