@@ -556,6 +556,26 @@ case-ir_report:
 	  env IR_RUN=case IR_SOURCES=tests/cases/ir_report_no_vss.power.toml IR_REPORTS=$(OWN)/cases/ir_report \
 	  IR_WORK=$(OWN)/cases/ir_report $(OWN_OPENROAD) scripts/ir_report.tcl
 
+# Static IR drop estimate of a stage at full load, for trial layouts before detailed routing
+# The standard cells draw IR_CELL_POWER_MW at a uniform activity and each SRAM its specified power.
+IR_STAGE ?= global_route
+IR_CELL_POWER_MW ?= 46.3
+IR_REPORT_DIR ?= $(RUN)/reports
+IR_ESTIMATE_ENV = IR_STAGE=$(IR_STAGE) IR_DB=$(RUN)/$(IR_STAGE).odb IR_LIMITS=signoff/sheave_ren.limits.toml \
+  IR_CELL_POWER_MW=$(IR_CELL_POWER_MW)
+.PHONY: ir-estimate ir-estimate-case
+ir-estimate: private THREADS = 4
+ir-estimate: scripts/ir_estimate.tcl scripts/supply_grid.tcl
+	@scripts/run_check.sh ir_estimate $(IR_REPORT_DIR)/ir_estimate_$(IR_STAGE).log env $(IR_ESTIMATE_ENV) \
+	  IR_SOURCES=$(RUN)/power_sources.toml IR_REPORT_DIR=$(IR_REPORT_DIR) $(LAYOUT) scripts/ir_estimate.tcl
+
+# The estimate must fail a grid fed only from the south-west bump of each net
+ir-estimate-case: private THREADS = 4
+ir-estimate-case: scripts/ir_estimate.tcl scripts/supply_grid.tcl
+	@scripts/run_case.sh ir_estimate $(IR_REPORT_DIR)/cases/ir_estimate.log "over the 2\.4% limit: VDD at \(.*\), VSS at \(.*\)$$" \
+	  env $(IR_ESTIMATE_ENV) IR_SOURCES=tests/cases/ir_estimate_corner_bumps.power.toml IR_REPORT_DIR=$(IR_REPORT_DIR)/cases \
+	  $(LAYOUT) scripts/ir_estimate.tcl
+
 # Small picture of the final layout for the README
 readme-picture: $(RUN)/reports/final.png
 	convert $< -resize 440x -colors 64 doc/images/final.png
