@@ -455,3 +455,5 @@ Records
 - Power and cell recovery: cells and standard-cell power by class on the
   release layout, what the repair and hold buffers serve, and the trials
   toward a layout with fewer cells and less power.
+- IR drop estimate for trial layouts: ``make ir-estimate`` on the release 1.1
+  layout against sign-off's drops, and where the two differ.
