@@ -9,9 +9,9 @@ import sys
 DIRECTIONS = ("horizontal", "vertical")
 DESCRIPTIONS = {
     "west": "west region, IN and DEP",
-    "snapshot_west": "west snapshot column with its halo",
+    "snapshot_west": "west snapshot macros by group, with their halo",
     "middle": "middle region, map, crossbar, fold and allocation",
-    "snapshot_east": "east snapshot column with its halo",
+    "snapshot_east": "east snapshot macros by group, with their halo",
     "east": "east region, OUT",
     "history": "history macros with their halo",
     "north": "north band",
@@ -138,7 +138,7 @@ def main():
     if core_total != final_overflow:
         fail(f"the report's gcells overflow by {core_total} tracks, the log's final figure is {final_overflow}")
     for direction in DIRECTIONS:
-        region_total = sum(sums[(name, direction)][0] for name, _ in regions)
+        region_total = sum(sums[(name, direction)][0] for name in dict(regions))
         if region_total != sums[("core", direction)][0]:
             fail(f"the regions' {direction} overflow of {region_total} tracks differs from the core's")
 
