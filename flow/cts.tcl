@@ -337,4 +337,7 @@ report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} -di
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.txt
 report_design_area > $reports/cts_area.txt
 
+# Join the buffers made here to the supplies
+global_connect
+
 save_stage cts
