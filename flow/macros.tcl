@@ -60,9 +60,9 @@ set west_count [expr {($lanes + 1) / 2}]
 set history_column [expr {$west_count * $history_height + ($west_count - 1) * $macro_gap}]
 set channel [expr {4 * $macro_halo}]
 
-# Spread the snapshot columns over the height below the history columns. The gaps between
-# them are channels for the lanes' wires from the map to OUT, which could otherwise cross a
-# column only on M6.
+# Spread the west snapshot column over the height below the history columns. The gaps between
+# its macros are channels for the lanes' wires from IN to the map, which could otherwise cross
+# the column only on M6.
 set edge_margin [expr {2 * $macro_halo}]
 set snapshot_space [expr {$core_y1 - $core_y0 - 2 * $edge_margin - $history_column - $channel}]
 set snapshot_gap [expr {max($macro_gap, ($snapshot_space - 8 * $snapshot_height) / 7)}]
@@ -74,7 +74,15 @@ set stack_height [expr {$history_column + $channel + $snapshot_column}]
 set stack_top [expr {$core_y0 + ($core_y1 - $core_y0 + $stack_height) / 2}]
 set snapshot_top [expr {$stack_top - $history_column - $channel}]
 place_column [lrange $snapshots 0 7] $middle_x0 $snapshot_top MY $snapshot_gap
-place_column [lrange $snapshots 8 15] [expr {$middle_x1 - $snapshot_width}] $snapshot_top R0 $snapshot_gap
+
+# Split the east column into two abutted halves at the ends of the same span
+# The map and its read ports lie across the lower middle of the core, and their wires to OUT
+# overflowed the global route where they crossed the spread east column, so the halves leave
+# the middle of the span clear.
+set east_x [expr {$middle_x1 - $snapshot_width}]
+set half_column [expr {4 * $snapshot_height + 3 * $macro_gap}]
+place_column [lrange $snapshots 8 11] $east_x $snapshot_top R0 $macro_gap
+place_column [lrange $snapshots 12 15] $east_x [expr {$snapshot_top - $snapshot_column + $half_column}] R0 $macro_gap
 
 set middle_centre [expr {($middle_x0 + $middle_x1) / 2}]
 place_column [lrange $histories 0 $west_count-1] [expr {$middle_centre - $channel / 2 - $history_width}] $stack_top MY $macro_gap
