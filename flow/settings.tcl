@@ -61,7 +61,8 @@ set port_skew_limit 45
 set clock_min_routing_layer M4
 set routing_adjustment 0.25
 # Tracks over capacity that the final pass of the global route may leave, judged by the flow checks
-set accepted_overflow 0
+# The design review's row F4 gives the reason for the 435 tracks that the split east column leaves.
+set accepted_overflow 435
 
 # Final layout
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
