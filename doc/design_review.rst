@@ -6,8 +6,9 @@ readings that worked concrete cases through it by hand. A second reading of
 the plan added cases S1 to S5, and a review of the change to eight lanes with
 clock gating added R13 to R17, and a review of the first sign-off runs on
 the final layout added L1 and L2. A reading of release 1.0 and a sign-off run
-from a clean clone on a slower machine added F0 to F5. Each row gives the failing case, its severity,
-the fix that the specification now carries, and the bench run (``test=NAME``)
+from a clean clone on a slower machine added F0 to F5, and a reading of
+release 1.1 added F6, F7 and G1 to G5. Each row gives the failing case, its
+severity, the fix that the specification now carries, and the bench run (``test=NAME``)
 or layout run that covers it. The state of each run is in the README.
 
 .. list-table::
@@ -260,17 +261,24 @@ or layout run that covers it. The state of each run is in the README.
        signoff-10 and the release run release-1.1.
    * - F4
      - Global routing of the release build ended with 1,243 overflowing
-       tracks, most of them horizontal at the east snapshot column's pin
-       edge, and detailed routing went ahead.
+       tracks in release 1.0 and 1,260 in release 1.1, 602 of them
+       horizontal in the east snapshot column, and detailed routing went
+       ahead.
      - minor
-     - Not fixed. The lanes' wires between the map and the output stage
-       cross the east column through its gaps and on M6 over its macros,
-       and more of them cross than those carry at this outline. Half
-       density at the pin edge, logic kept out of the gaps and M8 for
-       signals were tried, and none ends global routing without overflow
-       (run record Power and cell recovery, Trials).
-     - Router violations, DRC and ``routing`` in every sign-off run, which
-       the overflow has never broken.
+     - Open at 435 tracks. The map's flops lie in the lower middle of the
+       core and their read ports and fold logic spread east across the east
+       column, so the column stood inside the densest horizontal traffic. The
+       column is now split into two abutted halves at the ends of its span.
+       Seven arrangements went to global route and none ended without
+       overflow. The halves gave the fewest tracks at a setup slack no worse
+       than release 1.1's (run record Lanes' path and clock tree, Macro
+       arrangements). What remains is horizontal, 206 tracks across the
+       cleared middle of the column's span and over the map, 129 at the two
+       halves and 25 at the west column. The flow checks accept 435 tracks
+       (``accepted_overflow``) and fail one more.
+     - Flow check ``global_route:overflow``, the overflow table by region,
+       router violations, DRC and ``routing`` in the release run
+       release-1.2.
    * - F5
      - The README did not say what sign-off leaves unchecked: random
        simulation for part of equivalence, the DRC windows and the reset's
@@ -278,3 +286,80 @@ or layout run that covers it. The state of each run is in the README.
      - minor
      - The README's open list names them.
      - Run release-1.0.1, whose report shows all three.
+
+   * - F6
+     - ``runs/signoff.csv`` held the figures of run signoff-10 on commit
+       3ceab1b, a layout with 3,820 more cells, so release 1.1's record check
+       compared it with another layout, within its tolerance.
+     - minor
+     - The record is written by a whole ``--record`` run on the layout of
+       the release commit, and committed before the release run.
+     - The record check of the release run release-1.2, against the figures
+       of run signoff-12 on the same layout.
+   * - F7
+     - Release 1.1 spent 1.65 mW more standard-cell power at full load than
+       release 1.0, 1.79 mW of it in the clock tree, whose 571 BUFx16f stood
+       where release 1.0 had 2. The cause was not traced before the release.
+     - serious
+     - The tree builder starts every sub-tree behind a clock gate with the
+       root cell. Release 1.0 lost them to a repair round that its estimates
+       let it keep, and release 1.1 kept them when the same round was undone.
+       The clock-tree stage now gives those roots the smallest clock buffer
+       after the build, and sizes up the ones whose edges turn slow (run
+       record Lanes' path and clock tree, Where the BUFx16f cells stand).
+     - ``make power-classes`` and ``make port-skew`` in the release run
+       release-1.2.
+   * - G1
+     - The plan's first draft blamed the map's read crossbar for all 17,897
+       repair cells. By driving unit the retirement map takes 22.3%, the map
+       table 20.5%, dependency checking 17.3%, the free list 9.6% and
+       checkpoints 9.4%. The clock tree and crossbar together cannot reach
+       40.2 mW.
+     - serious
+     - The plan names the repair cells by unit, release 1.1's recovery
+       targets stay listed as missed, and release 1.2 must spend no more
+       standard-cell power at full load than release 1.0.
+     - Repair report by unit and power by class of each candidate (run
+       record Lanes' path and clock tree) and of the release run
+       release-1.2.
+   * - G2
+     - A macro move can shift the overflow rather than remove it. Vertical
+       overflow lies east of the column too, and the lanes' bands fill the
+       full height, so no column position is clear of every lane.
+     - serious
+     - Arrangements are judged by the router's overflow by region and
+       direction over the whole core, not by a count of crossing nets.
+     - Global route of each candidate, by region and direction (run record
+       Lanes' path and clock tree, Macro arrangements).
+   * - G3
+     - Compacting the snapshot macros puts more SRAM current into fewer
+       bump cells, with 1.45% of drop against 2.4% at full load.
+     - serious
+     - Each candidate's static drop at the specification's macro power is
+       estimated before it is chosen (``make ir-estimate``), and only
+       orientations that the macro grid connects are used.
+     - IR estimate of each candidate and sign-off's ``ir`` in the release
+       run release-1.2.
+   * - G4
+     - A register copy of the map for each group of lanes must still take
+       every lane's write in the same cycle, so it moves the long wire into
+       the one-cycle fold loop, and a 672-bit copy takes most of the 446 um2
+       left under 57% utilization.
+     - serious
+     - Copies are weighed only outside the fold loop, against utilization,
+       SLVT share and clock power. At global route of the chosen
+       arrangement only five endpoints miss setup, all in the fold loop or
+       at a clock gate's enable, so no copy was made.
+     - Failing endpoints at global route (run record Lanes' path and clock
+       tree, Register copies) and own checks ``utilization`` and
+       ``slvt_share`` in the release run release-1.2.
+   * - G5
+     - Removing the BUFx16f could bring back the late, wide tree that put
+       port registers 44.3 ps before their mean against the 45 ps limit.
+     - serious
+     - Each tree is judged on its tree, delay and hold buffers together and
+       on the port-register skew at SS by a kept script
+       (``make port-skew``), on the clock-tree and global-route stages and
+       on the final layout.
+     - ``make port-skew`` on each tree (run record Lanes' path and clock
+       tree) and ``clocks`` in the release run release-1.2.
