@@ -347,10 +347,14 @@ Data flows from west to east. The regions are sized from their areas: about
 - The middle region holds the map table, crossbar, fold and allocation. The
   16 snapshot macros stand in two columns of eight on either side of it, with
   their pins (all on the macro's left edge, on M4) facing the map, so the
-  west column is mirrored. The columns are spread over the height below the
-  history macros, about 11 um apart. A macro blocks M1 to M4, so without
-  these gaps the lanes' wires from the map to OUT could cross the east
-  column only on M6.
+  west column is mirrored. A macro blocks M1 to M4.
+- The west column is spread over the height below the history macros, about
+  11 um apart, so that the lanes' wires from IN to the map pass between its
+  macros.
+- The east column spans the same height but stands as two abutted halves of
+  four at its ends, 2 um apart. The map and its read ports lie across the
+  lower middle of the core, and their wires to OUT cross the column's x in
+  the cleared middle of its span.
 - The history macros form two columns north of the map beside the recovery
   logic, pins facing the map.
 - The east region holds OUT, with the ``dsp_`` pins on M4 and M6 in the same
@@ -374,7 +378,8 @@ The requirement is 3% static drop at 1.25 times full-load power. Static drop
 scales with current, so that is 2.4% at the full-load workload that sign-off
 measures. Full load is about 80 mW, 32 mW of it in macros, in about
 0.03 mm2, so the upper grid is much denser than the kit's stock grid, and the
-snapshot columns are the hot spot.
+snapshot macros are the hot spot. The east column's halves put four macros,
+6 mW at full load, within about 50 um of height each.
 
 Macro power is the requirements' figure: 1.5 mW per ``fakeram_32x46`` and
 1.0 mW per ``fakeram7_64x28`` when enabled every cycle. The kit's fakeram
