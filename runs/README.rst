@@ -432,6 +432,127 @@ decided something follows the table.
      - 0
      - 106,273
      - 139.9 x 209.8
+   * - trial-f7a
+     - 5ef0a4c + change
+     - 8
+     - global route
+     - -73.2 at global route
+     - not read
+     - not read
+     - 2,126
+     - not routed
+     - not counted
+     - 139.9 x 209.8
+   * - trial-f7b
+     - 5ef0a4c + change
+     - 8
+     - global route
+     - -29.2 at global route
+     - not read
+     - not read
+     - 2,062
+     - not routed
+     - not counted
+     - 139.9 x 209.8
+   * - trial-f7c
+     - 5ef0a4c + change
+     - 8
+     - global route
+     - -23.2 at global route
+     - not read
+     - not read
+     - 1,306
+     - not routed
+     - not counted
+     - 139.9 x 209.8
+   * - trial-mc2
+     - 5ef0a4c + change
+     - 8
+     - global route
+     - -3.0 at global route
+     - not read
+     - not read
+     - 441
+     - not routed
+     - not counted
+     - 139.9 x 209.8
+   * - trial-mc3
+     - 5ef0a4c + change
+     - 8
+     - global route
+     - -7.2 at global route
+     - not read
+     - not read
+     - 598
+     - not routed
+     - not counted
+     - 139.9 x 209.8
+   * - trial-md
+     - 5ef0a4c + change
+     - 8
+     - global route
+     - -44.4 at global route
+     - not read
+     - not read
+     - 351
+     - not routed
+     - not counted
+     - 139.9 x 209.8
+   * - trial-mc5
+     - 5ef0a4c + change
+     - 8
+     - global route
+     - -50.5 at global route
+     - not read
+     - not read
+     - 293
+     - not routed
+     - not counted
+     - 139.9 x 209.8
+   * - trial-mc8
+     - 2110fcf + change
+     - 8
+     - global route
+     - -5.7 at global route
+     - not read
+     - not read
+     - 349
+     - not routed
+     - not counted
+     - 139.9 x 209.8
+   * - build-30d721e
+     - 30d721e
+     - 8
+     - final, flow report
+     - +2.2
+     - not read
+     - +25.2
+     - 435
+     - not read
+     - 108,835
+     - 139.9 x 209.8
+   * - trial-pb
+     - 2110fcf + change
+     - 8
+     - final, flow report
+     - +2.6
+     - not read
+     - +29.5
+     - 376
+     - not read
+     - not counted
+     - 139.9 x 209.8
+   * - trial-pc
+     - 2110fcf + change
+     - 8
+     - final, flow report
+     - +1.7
+     - not read
+     - +29.2
+     - 618
+     - not read
+     - not counted
+     - 139.9 x 209.8
 
 Records
 -------
@@ -457,3 +578,7 @@ Records
   toward a layout with fewer cells and less power.
 - IR drop estimate for trial layouts: ``make ir-estimate`` on the release 1.1
   layout against sign-off's drops, and where the two differ.
+- Lanes' path and clock tree: where release 1.1's BUFx16f stood and why,
+  the clock-tree trials, the overflow by region and direction, the macro
+  arrangements compared at global route, and the hold buffers behind the
+  cell count of release 1.2.
