@@ -9,6 +9,13 @@ set block [ord::get_db_block]
 set reports $run_dir/reports
 set_routing_layers -clock $clock_min_routing_layer-$max_routing_layer
 
+# Pick the port budgets' reference registers on extracted wires
+# The constraints take the register nearest the mean clock arrival when they are read. Read on a
+# layout without parasitics they took one 8 ps earlier than sign-off does, and the repair left a
+# decode input 1.7 ps short of its budget at sign-off.
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+read_mode_constraints
+
 # Let repair see the scan enable's tree, which case analysis holds still in both modes
 # Repair passes by nets that case analysis holds constant, and sizing for area had left parts
 # of this tree too weak for the slew limit, which sign-off applies to every net.

@@ -17,8 +17,9 @@ check_placement -verbose
 save_stage final
 write_verilog -remove_cells $filler_cells $run_dir/final.v
 
-# Time the extracted layout in both modes at both corners
+# Time the extracted layout in both modes at both corners, with the reference registers picked on it
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+read_mode_constraints
 report_scene_slack
 report_clock_pin_slew
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/final_paths.txt
