@@ -2,14 +2,20 @@ Sheave-REN design review
 ========================
 
 The plan was reviewed against the requirements before design work began, by
-readings that worked concrete cases through it by hand. A second reading of
-the plan added cases S1 to S5, and a review of the change to eight lanes with
-clock gating added R13 to R17, and a review of the first sign-off runs on
-the final layout added L1 and L2. A reading of release 1.0 and a sign-off run
-from a clean clone on a slower machine added F0 to F5, and a reading of
-release 1.1 added F6, F7 and G1 to G5. Each row gives the failing case, its
-severity, the fix that the specification now carries, and the bench run (``test=NAME``)
-or layout run that covers it. The state of each run is in the README.
+readings that worked concrete cases through it by hand. Later readings added
+rows as the design went on.
+
+- A second reading of the plan added cases S1 to S5.
+- A review of the change to eight lanes with clock gating added R13 to R17.
+- A review of the first sign-off runs on the final layout added L1 and L2.
+- A reading of release 1.0 and a sign-off run from a clean clone on a slower
+  machine added F0 to F5.
+- A reading of release 1.1 added F6, F7 and G1 to G5, and the first whole
+  sign-off run of release 1.2 added F8.
+
+Each row gives the failing case, its severity, the fix that the
+specification now carries, and the bench run (``test=NAME``) or layout run
+that covers it. The state of each run is in the README.
 
 .. list-table::
    :header-rows: 1
@@ -295,7 +301,7 @@ or layout run that covers it. The state of each run is in the README.
      - The record is written by a whole ``--record`` run on the layout of
        the release commit, and committed before the release run.
      - The record check of the release run release-1.2, against the figures
-       of run signoff-12 on the same layout.
+       of run signoff-13 on the same layout.
    * - F7
      - Release 1.1 spent 1.65 mW more standard-cell power at full load than
        release 1.0, 1.79 mW of it in the clock tree, whose 571 BUFx16f stood
@@ -308,6 +314,20 @@ or layout run that covers it. The state of each run is in the README.
        after the build, and sizes up the ones whose edges turn slow (run
        record Lanes' path and clock tree, Where the BUFx16f cells stand).
      - ``make power-classes`` and ``make port-skew`` in the release run
+       release-1.2.
+   * - F8
+     - The whole run signoff-12 on the first layout of release 1.2 missed
+       setup at SS by 1.65 ps, from ``dec_uop[454]`` to its input register,
+       where the flow's final report gave +2.2 ps. The repair on the routed
+       layout read the constraints before extraction, so their port
+       reference register was not sign-off's, and the decode inputs had
+       8.3 ps more in the flow.
+     - serious
+     - The repair on the routed layout and the final report extract first
+       and read the constraints again, so that they pick the reference on
+       the extracted wires (run record Lanes' path and clock tree, The port
+       budgets' reference register).
+     - ``slack`` in the whole run signoff-13 and the release run
        release-1.2.
    * - G1
      - The plan's first draft blamed the map's read crossbar for all 17,897

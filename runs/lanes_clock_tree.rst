@@ -483,3 +483,52 @@ The groups of mc3 build a tree of 10 levels and save about 1,000 hold
 buffers, which still leaves the layout about 1,500 cells over release 1.1,
 at 183 more tracks of overflow. Neither trial reaches the cell target, so
 the release keeps the halves and lists the target as missed.
+
+The port budgets' reference register
+------------------------------------
+
+The whole run signoff-12, with ``--record`` on commit 2110fcf, failed
+``slack``. One endpoint missed setup in ``func`` at SS.
+
+::
+
+    fail setup/func/SS: -0.001653 ns (at least 0), dec_uop[454] to u_input.input_uop[454]$_DFFE_PP_/D; 1 of 23690 endpoints miss
+
+The run was stopped there. The constraints count every port budget from the
+clock arrival at one reference register, the register nearest the mean
+arrival, and pick it when they are read. The repair on the routed layout and
+the final report read them on a database without parasitics, so they picked
+a register whose arrival on the extracted wires was 416.1 ps, where
+sign-off's pick arrives at 424.4 ps. The decode input thus had 8.3 ps more in
+the flow than at sign-off, and eight hold buffers on its path left it 1.65 ps
+short. A flat timing session with sign-off's extraction gave the same
+-1.65 ps on that endpoint, and on the flow's own extraction the path read
++7.9 ps before the constraints were read again and -0.5 ps after.
+
+Commit 074ac7e extracts the routed layout and reads the constraints again
+before the repair, and the final report does the same. Only the repair and
+final stages change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Commit 2110fcf
+     - Commit 074ac7e
+   * - Setup at SS in ``func``, flow's final report
+     - +2.2 ps
+     - +2.4 ps
+   * - Setup at SS in ``func``, flat session on sign-off's extraction
+     - -1.65 ps
+     - +7.0 ps
+   * - Hold at FF in ``func``, flat session on sign-off's extraction
+     - not read
+     - +11.4 ps
+   * - Cells (``make cell-classes``)
+     - 108,835
+     - 108,837
+
+The stages before the repair still read the constraints before any
+parasitics exist. Their choice of reference changes which registers' hold the
+repair fixes, and it may be part of the hold buffers on the input paths
+above. That was not tried.
