@@ -7,10 +7,32 @@ Sheave-REN interface document specifies the behaviour at the ports. This page
 covers the outline, power, clocks and timing that the core must match, what
 the core must provide, and the hand-off views.
 
-Every figure on this page comes from run release-1.1 on commit 22414f1
-(Sheave-REN runs, Releases, Release 1.1), from a clean clone, and each
-section names the make target of its figures. Its ``make handoff-compare``
-ran again at commit 04607e1, with a corrected check, on the same build.
+Every figure on this page comes from run release-1.2 on commit a90e735
+(Sheave-REN runs, Releases, Release 1.2), from a clean clone, and each
+section names the make target of its figures.
+
+What changed in release 1.2
+---------------------------
+
+Release 1.2 keeps the outline, the pins, their layers and places, the bump
+arrays and the constraints of release 1.1, and its RTL is unchanged. Its
+layout is new, so every view of the hand-off changes, and so do these
+figures.
+
+- The east snapshot column stands as two abutted halves of four macros at
+  the ends of its old span. The abstract is unchanged, since it blocks M1 to
+  M7 over the whole block.
+- The sub-trees behind clock gates start with the smallest clock buffer in
+  place of BUFx16f, and the clock tree has one level more. The mean
+  insertion delay of ``clk`` at SS is 411.9 ps, 94.8 ps more than in release
+  1.1, and that of ``reg_clk`` 133.0 ps, 16.6 ps less. The timing models
+  and the hand-off constraints carry the new arrivals, so your tree to the
+  block's clock pins must allow for them.
+- Under the hand-off constraints alone every port still meets timing. The
+  closest is now ``dec_lane_valid[6]``, with +4.2 ps of setup slack at SS.
+- Standard-cell power at full load is 44.226 mW at TT, against 46.279 mW,
+  and the drop at 1.25 times full load is 1.73% on ``VDD`` and 1.77% on
+  ``VSS``, against 1.74% and 1.88% (Power and IR drop, below).
 
 What changed in release 1.1
 ---------------------------
@@ -146,26 +168,26 @@ timing models hold its insertion delay.
      - ``reg_clk`` mean
      - ``reg_clk`` latest
    * - SS
-     - 244.3
-     - 317.1
-     - 345.8
-     - 126.1
-     - 149.6
-     - 152.9
+     - 312.0
+     - 411.9
+     - 440.5
+     - 111.2
+     - 133.0
+     - 136.7
    * - TT
-     - 184.9
-     - 234.9
-     - 255.5
-     - 93.0
-     - 110.6
-     - 115.1
+     - 230.0
+     - 300.9
+     - 320.7
+     - 82.6
+     - 98.9
+     - 102.1
    * - FF
-     - 150.2
-     - 189.0
-     - 204.2
-     - 74.2
-     - 88.6
-     - 93.4
+     - 183.3
+     - 237.4
+     - 255.8
+     - 66.4
+     - 79.3
+     - 82.0
 
 The port registers are the flops at the end of a path from an input port or
 at the start of a path to an output port. Their skew is the spread of their
@@ -183,44 +205,44 @@ from.
      - FF
    * - Decode
      - 1,045
-     - 33.0 (17.8)
-     - 22.1 (12.8)
-     - 17.8 (11.0)
+     - 45.7 (25.5)
+     - 31.1 (16.3)
+     - 23.0 (12.4)
    * - Dispatch
      - 1,218
-     - 47.5 (28.2)
-     - 27.5 (17.3)
-     - 18.3 (12.2)
+     - 37.6 (22.3)
+     - 25.6 (17.3)
+     - 20.5 (15.1)
    * - Commit and redirect
      - 260
-     - 35.5 (22.6)
-     - 24.5 (12.8)
-     - 18.5 (10.6)
+     - 36.5 (19.2)
+     - 29.5 (18.6)
+     - 27.1 (18.5)
    * - Register port
      - 78
-     - 4.1 (3.2)
-     - 6.6 (4.5)
-     - 7.2 (4.8)
+     - 6.6 (3.7)
+     - 5.9 (3.2)
+     - 5.0 (2.7)
    * - Scan, chains 0 to 14
      - 30
-     - 20.0 (10.1)
-     - 21.0 (11.4)
-     - 21.3 (11.7)
+     - 33.9 (17.6)
+     - 22.6 (13.0)
+     - 17.9 (12.3)
    * - Scan, chain 15
      - 2
-     - 1.9 (1.1)
-     - 3.4 (1.8)
-     - 3.6 (2.1)
+     - 4.8 (2.7)
+     - 4.4 (2.4)
+     - 3.8 (2.1)
 
-Both tables come from run release-1.1, ``make handoff-compare`` at commit
-04607e1. Its flat session at each corner, one corner a session, reads the
+Both tables come from run release-1.2, ``make handoff-compare`` at commit
+a90e735. Its flat session at each corner, one corner a session, reads the
 final layout with that corner's hand-off SPEF and the model constraints, and
 takes each flop's clock arrival with ``get_property PIN arrival_max_rise``
 (``arrival_min_rise`` for the earliest), derates included. The SRAMs' clock
 pins are left out, and the port registers are found by
 ``find_timing_paths`` from the input ports and to the output ports.
 Sign-off's own port-skew check, which counts its arrivals in its own way,
-gives 24.5 ps at SS for the ``clk`` port registers in the same run, against
+gives 22.0 ps at SS for the ``clk`` port registers in the same run, against
 its limit of 45 ps.
 
 Both resets are asynchronous inputs with their own synchronisers. Hold
@@ -270,24 +292,24 @@ exceptions, case analysis, drivers and loads of the block's constraints.
      - ``reg_clk`` late
      - ``reg_clk`` early
    * - SS
-     - 358.135
-     - 305.313
-     - 175.525
-     - 153.416
+     - 425.164
+     - 366.801
+     - 156.233
+     - 133.505
    * - TT
-     - 257.243
-     - 220.976
-     - 126.499
-     - 110.834
+     - 309.288
+     - 268.039
+     - 111.747
+     - 95.870
    * - FF
-     - 203.325
-     - 174.200
-     - 99.314
-     - 87.359
+     - 243.359
+     - 211.575
+     - 90.950
+     - 79.532
 
-At SS a decode input's 405 ps thus becomes an input delay of 763.135 ps for
-setup and 305.313 ps for hold, and a dispatch output's 450 ps becomes an
-output delay of 144.687 ps for setup and -358.135 ps for hold.
+At SS a decode input's 405 ps thus becomes an input delay of 830.164 ps for
+setup and 366.801 ps for hold, and a dispatch output's 450 ps becomes an
+output delay of 83.199 ps for setup and -425.164 ps for hold.
 
 ``make handoff-compare`` reads each file in a session that has neither the
 helper nor any other file, and checks that every port gets the delay that
@@ -299,9 +321,9 @@ difference remains, and the check reports it.
 - The reference register shares the clock tree with the register that
   launches an output, so the block's own constraints give each output check
   a common-path credit that a figure cannot hold. A port's worst slack
-  falls by up to 52.8 ps at SS, 15.7 ps at TT and 12.5 ps at FF without
+  falls by up to 26.6 ps at SS, 25.3 ps at TT and 22.6 ps at FF without
   it. Under the hand-off constraints alone every port still meets timing,
-  the closest being ``dec_valid`` with +17.6 ps of setup slack at SS in
+  the closest being ``dec_lane_valid[6]`` with +4.2 ps of setup slack at SS in
   ``func``. Your capture registers are on the core's tree, so no such
   credit applies at the core.
 
@@ -328,184 +350,184 @@ from, and the difference is the model's value less the flat one.
      - FF difference
    * - Decode
      - setup
-     - 115.9
-     - 115.9
+     - 42.3
+     - 42.3
      - +0.0
-     - 63.4
-     - 63.4
+     - 26.6
+     - 26.6
      - +0.0
    * - Decode
      - hold
-     - 230.7
-     - 230.7
+     - 283.2
+     - 283.2
      - +0.0
-     - 139.7
-     - 139.7
+     - 172.7
+     - 172.7
      - +0.0
    * - Decode
      - clock to output, late
-     - 650.4
-     - 649.8
-     - +0.6
-     - 366.4
-     - 366.2
+     - 654.2
+     - 653.7
+     - +0.5
+     - 373.8
+     - 373.5
      - +0.3
    * - Decode
      - clock to output, early
-     - 486.7
-     - 486.7
+     - 550.8
+     - 550.8
      - +0.0
-     - 283.0
-     - 283.0
+     - 317.4
+     - 317.4
      - +0.0
    * - Dispatch
      - setup
-     - -30.4
-     - -30.4
+     - -117.6
+     - -117.6
      - +0.0
-     - -41.9
-     - -41.9
+     - -84.4
+     - -84.4
      - +0.0
    * - Dispatch
      - hold
-     - 169.6
-     - 169.6
+     - 241.5
+     - 241.5
      - +0.0
-     - 120.2
-     - 120.2
+     - 152.8
+     - 152.8
      - +0.0
    * - Dispatch
      - clock to output, late
-     - 654.9
-     - 654.3
-     - +0.6
-     - 374.1
-     - 373.7
-     - +0.4
+     - 738.1
+     - 737.4
+     - +0.7
+     - 417.7
+     - 417.4
+     - +0.3
    * - Dispatch
      - clock to output, early
-     - 385.7
-     - 385.7
-     - +0.0
-     - 219.5
-     - 219.6
+     - 483.4
+     - 483.9
+     - -0.5
+     - 265.9
+     - 266.1
      - -0.2
    * - Commit and redirect
      - setup
-     - 23.1
-     - 23.1
+     - -50.9
+     - -50.9
      - +0.0
-     - -3.1
-     - -3.1
+     - -46.5
+     - -46.5
      - +0.0
    * - Commit and redirect
      - hold
-     - 215.7
-     - 215.7
+     - 290.1
+     - 290.1
      - +0.0
-     - 135.8
-     - 135.8
+     - 168.1
+     - 168.1
      - +0.0
    * - Register port
      - setup
-     - 64.2
-     - 64.2
+     - 72.9
+     - 72.9
      - +0.0
-     - 18.4
-     - 18.4
+     - 24.1
+     - 24.1
      - +0.0
    * - Register port
      - hold
-     - 88.2
-     - 88.2
+     - 68.5
+     - 68.5
      - +0.0
-     - 57.4
-     - 57.4
+     - 47.4
+     - 47.4
      - +0.0
    * - Register port
      - clock to output, late
-     - 559.6
-     - 559.4
-     - +0.3
-     - 274.2
-     - 274.0
-     - +0.3
+     - 360.0
+     - 359.8
+     - +0.2
+     - 184.7
+     - 184.6
+     - +0.1
    * - Register port
      - clock to output, early
-     - 266.6
-     - 266.7
+     - 253.1
+     - 253.2
      - +0.0
-     - 143.8
-     - 143.8
+     - 136.2
+     - 136.2
      - +0.0
    * - Scan, chains 0 to 14
      - setup
-     - -73.5
-     - -73.5
+     - -97.2
+     - -97.2
      - +0.0
-     - -70.9
-     - -70.9
+     - -87.5
+     - -87.5
      - +0.0
    * - Scan, chains 0 to 14
      - hold
-     - 220.0
-     - 220.0
+     - 269.7
+     - 269.7
      - +0.0
-     - 139.6
-     - 139.6
+     - 165.3
+     - 165.3
      - +0.0
    * - Scan, chains 0 to 14
      - clock to output, late
-     - 587.9
-     - 587.3
-     - +0.6
-     - 320.9
-     - 320.4
+     - 646.4
+     - 645.9
+     - +0.5
+     - 353.5
+     - 353.0
      - +0.5
    * - Scan, chains 0 to 14
      - clock to output, early
-     - 385.6
-     - 385.8
-     - -0.3
-     - 224.9
-     - 224.9
+     - 475.3
+     - 475.4
+     - -0.1
+     - 267.2
+     - 267.2
      - +0.0
    * - Scan, chain 15
      - setup
-     - 57.7
-     - 57.7
+     - 12.3
+     - 12.3
      - +0.0
-     - 10.6
-     - 10.6
+     - -6.0
+     - -6.0
      - +0.0
    * - Scan, chain 15
      - hold
-     - 15.8
-     - 15.8
+     - 49.5
+     - 49.5
      - +0.0
-     - 27.6
-     - 27.6
+     - 42.1
+     - 42.1
      - +0.0
    * - Scan, chain 15
      - clock to output, late
-     - 375.2
-     - 374.8
-     - +0.4
-     - 194.6
-     - 194.5
-     - +0.1
+     - 408.5
+     - 408.0
+     - +0.5
+     - 204.0
+     - 203.8
+     - +0.2
    * - Scan, chain 15
      - clock to output, early
-     - 320.6
-     - 320.8
+     - 337.7
+     - 337.9
      - -0.2
-     - 169.2
-     - 169.2
-     - +0.0
+     - 174.8
+     - 174.9
+     - -0.1
 
-The table comes from run release-1.1, ``make handoff-compare`` at commit
-04607e1, and is in ``handoff/compare/table_SS.txt`` and ``table_FF.txt``. The
-models follow flat timing to within 0.6 ps, the late clock-to-output arcs
+The table comes from run release-1.2, ``make handoff-compare`` at commit
+a90e735, and is in ``handoff/compare/table_SS.txt`` and ``table_FF.txt``. The
+models follow flat timing to within 0.7 ps, the late clock-to-output arcs
 being the slightly pessimistic ones.
 
 Test
@@ -627,40 +649,40 @@ points above.
      - Drop of ``VDD`` (estimate)
      - Drop of ``VSS`` (estimate)
    * - Idle
-     - 3.315 mW
+     - 2.716 mW
      - 0.000 mW
-     - 3.315 mW
-     - 7.2%
-     - 4.2%
-     - 3.65 mV, 0.52%
+     - 2.716 mW
+     - 6.1%
+     - 3.6%
+     - 4.16 mV, 0.59%
      - 3.85 mV, 0.55%
    * - Four ops a cycle
-     - 27.145 mW
+     - 25.553 mW
      - 32.000 mW
-     - 59.145 mW
-     - 58.7%
-     - 75.6%
-     - 8.47 mV, 1.21%
-     - 8.53 mV, 1.22%
+     - 57.553 mW
+     - 57.8%
+     - 75.5%
+     - 8.46 mV, 1.21%
+     - 8.13 mV, 1.16%
    * - Full load
-     - 46.279 mW
+     - 44.226 mW
      - 32.000 mW
-     - 78.279 mW
+     - 76.226 mW
      - 100%
      - 100%
-     - 9.74 mV, 1.39%
-     - 10.51 mV, 1.50%
+     - 9.70 mV, 1.39%
+     - 9.91 mV, 1.42%
    * - 1.25 times full load, scaled
-     - 57.849 mW
+     - 55.283 mW
      - 40.000 mW
-     - 97.849 mW
+     - 95.283 mW
      -
      -
-     - 12.17 mV, 1.74%
-     - 13.13 mV, 1.88%
+     - 12.12 mV, 1.73%
+     - 12.38 mV, 1.77%
 
-The table comes from run release-1.1, ``make handoff-power``, commit
-22414f1. Figures marked as estimates rest on the typical-only SRAM
+The table comes from run release-1.2, ``make handoff-power``, commit
+a90e735. Figures marked as estimates rest on the typical-only SRAM
 models. The requirements' ratios are those of standard-cell power. The drop
 at 1.25 times full load is the full-load drop times 1.25, since static drop
 is linear in current. These are the project's own figures for the core's

@@ -370,6 +370,16 @@ global route ends at 435 tracks.
      - 389
      - 46
 
+The pictures show this global route's overflow and the placed cells by unit,
+drawn from the layout of release 1.2, whose stages up to the global route are
+those of commit 30d721e.
+
+.. image:: ../doc/images/congestion.png
+   :width: 100%
+
+.. image:: ../doc/images/placement_units.png
+   :width: 70%
+
 Setup at SS is -3.2 ps at global route, -0.5 ps after the repair on the
 routed layout and +2.2 ps in the flow's final report, against +3.5 ps for
 release 1.1. Port-register skew is 22.02 ps on the final layout
