@@ -553,6 +553,28 @@ decided something follows the table.
      - not read
      - not counted
      - 139.9 x 209.8
+   * - signoff-12
+     - 2110fcf
+     - 8
+     - whole sign-off, stopped after FAIL (slack)
+     - -1.6
+     - not read
+     - not read
+     - 435
+     - 0
+     - 108,835
+     - 139.9 x 209.8
+   * - signoff-13
+     - 074ac7e
+     - 8
+     - whole sign-off with --record, PASS
+     - +7.0
+     - 0
+     - +11.4
+     - 435
+     - 0
+     - 108,837
+     - 139.9 x 209.8
 
 Records
 -------
