@@ -575,6 +575,17 @@ decided something follows the table.
      - 0
      - 108,837
      - 139.9 x 209.8
+   * - release-1.2
+     - a90e735
+     - 8
+     - clean rebuild, release sign-off, PASS
+     - +7.0
+     - 0
+     - +11.4
+     - 435
+     - 0
+     - 108,837
+     - 139.9 x 209.8
 
 Records
 -------
@@ -592,7 +603,7 @@ Records
   traffic, and the bench runs that now check it.
 - Closure: the register bridge's gate enables and the port budgets in both
   modes, which took the block from SIGNOFF OPEN to SIGNOFF PASS.
-- Releases: the release runs of releases 1.0, 1.0.1 and 1.1 from clean
+- Releases: the release runs of releases 1.0, 1.0.1, 1.1 and 1.2 from clean
   clones, their sign-off verdicts and times, the hand-off views and
   constraints, and the power and IR reports.
 - Power and cell recovery: cells and standard-cell power by class on the

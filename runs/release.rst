@@ -1,6 +1,159 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 is a new layout at the outline, pins and RTL of release 1.1. The
+sub-trees behind clock gates start with the smallest clock buffer, the east
+snapshot column stands as two abutted halves at the ends of its span, and
+the repair on the routed layout picks the port budgets' reference register
+on extracted wires (Sheave-REN design review, F4, F7 and F8; run record
+Lanes' path and clock tree). The whole run signoff-12 on commit 2110fcf
+failed ``slack`` by 1.65 ps at one decode input and was stopped. The whole
+run signoff-13 on commit 074ac7e passed with ``--record``, 28 checks, and
+wrote ``runs/signoff.csv``, which commit a90e735 holds.
+
+The release was built from a clean clone of commit c0ff30b with an empty
+build folder and an empty home directory, at eight threads. That commit has
+the same flow, constraints and RTL as a90e735, which adds only the record and
+documents, and the clone was moved to a90e735 before anything else ran. The
+sign-off command ran at ``-j 4``, with the hand-off targets beside it.
+
+Run
+~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time
+   * - ``make final gds``
+     - final layout, byte for byte that of the builds of commit 074ac7e in
+       the working folder and in run signoff-13
+     - 6 min 47 s
+   * - ``make signoff SIGNOFF_FLAGS=--release``
+     - SIGNOFF PASS, 29 passed; the own checks were stopped, as described
+       below
+     - 85 min 29 s for the sign-off command
+   * - ``make handoff``
+     - every view, and the constraints of both modes at three corners
+     - 41 s
+   * - ``make handoff-compare``
+     - models within 0.7 ps of flat timing, every hand-off port delay equal
+       to the project's, and the bad case failed
+     - 42 s
+   * - ``make handoff-power``
+     - 2.716, 25.553 and 44.226 mW of standard-cell power at idle, four ops
+       and full load
+     - 28 min 57 s
+   * - ``make cell-classes`` and ``make power-classes``
+     - 108,837 cells, and a clock-tree class of 9.125 mW at full load
+     - 32 s and 6 min 14 s
+
+The record check found all 19 figures equal to those that run signoff-13
+wrote on the same layout. The sign-off command took 85 min 29 s, most of it
+in the timing audit of ``func`` at SS, which ended at 5,129 s. The ``lock``
+check had no lock to compare in the clean clone and reported itself not
+applicable.
+
+The project's own checks also ran on the build of commit 074ac7e in the
+working folder, the same layout byte for byte, and passed 7 of 7.
+
+::
+
+    CHECK power_ratio PASS idle=6.2%,half=57.9%
+    CHECK utilization PASS 55.25%, freeze 56.0%
+    CHECK slvt_share PASS 19.97%
+    CHECK clock_slew PASS 69.4ps
+    CHECK scan_shift PASS 16/16
+    CHECK reset_x PASS 0/236
+    CHECK gate_idle PASS 0/103 gated clocks pulsed in 3179 idle cycles
+
+The release run's own checks, which ``make signoff`` starts after the
+sign-off command, were stopped before they ended, so the figures above come
+from the working folder's build.
+
+The layout files have these SHA-256 hashes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - SHA-256
+   * - ``final.def``
+     - ``16b35ec5ff6897f41d036bf82692bf3eb3ce2e8a6daf0361dcfa3fc0573a245f``
+   * - ``final.odb``
+     - ``e45d745b189489e6ac67df0cd1721add7644178f60993f19eb8318cfbfd45643``
+   * - ``final.v``
+     - ``33152de6b64049818a487a1154d7fc490f6e1e616a1e46ed642e9746dd8e66ed``
+   * - ``final.gds``
+     - ``3963028d73e4e3517cdf14bcdccbbf91f673e7075432dffe677cd3e2cc3434e7``
+
+Report lines of the release run::
+
+    PASS  slack        39 of 39 items passed, 1329 s
+    PASS  mutants      2 of 2 items passed, 3586 s
+    PASS  clocks       16 of 16 items passed, 5127 s
+    PASS  sdc          23 of 23 items passed, 5129 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS sheave_ren: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+.. list-table:: Figures against releases 1.0 and 1.1
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+     - Release 1.2
+   * - Setup slack
+     - +9.1 ps
+     - +9.8 ps
+     - +7.0 ps
+   * - Hold slack
+     - +9.0 ps
+     - +11.4 ps
+     - +11.4 ps
+   * - Worst clock-pin slew at SS (own check)
+     - 91.3 ps
+     - 88.1 ps
+     - 69.4 ps
+   * - Clock-pin slew at TT
+     - not read
+     - 31.3 ps
+     - 39.0 ps
+   * - Port-register skew at SS
+     - 31.6 ps
+     - 24.5 ps
+     - 22.0 ps
+   * - Static drop at full load, VDD and VSS
+     - not read
+     - 1.31%, 1.45%
+     - 1.31%, 1.36%
+   * - Sign-off's power at full load
+     - 77.152 mW
+     - 78.9 mW
+     - 76.7 mW
+   * - Cells as placed
+     - 110,686
+     - 106,273
+     - 108,837
+   * - Idle and four ops over full load
+     - 6.5%, 58.1%
+     - 7.3%, 58.8%
+     - 6.2%, 57.9%
+
+Unchecked
+~~~~~~~~~
+
+Sign-off reports two things as unchecked: 1,341 of the 35,344 compare
+points of equivalence rest on 20,000 random cycles, and the DRC deck ran on
+66 of the die's 330 windows. Global routing overflowed by 435 tracks before
+detailed routing cleared it (Sheave-REN design review, F4). The cell count is
+over release 1.2's own target.
+
+
 Release 1.1
 -----------
 
