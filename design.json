@@ -15,6 +15,7 @@
     "rtl/ren_retire.sv",
     "rtl/ren_checkpoint.sv",
     "rtl/ren_register_bridge.sv",
+    "rtl/ren_revision.sv",
     "rtl/ren_register_block.sv",
     "rtl/ren_regport.sv",
     "rtl/ren_mbist.sv",

@@ -93,6 +93,12 @@ module ren_register_block #(
   logic        event_clock;
   logic [3:0]  counter_enable;
   logic [3:0]  counter_clock;
+  (* keep *) logic [7:0] revision;
+
+  // Read the metal revision
+  ren_revision u_revision (
+    .revision (revision)
+  );
 
   // Decode the address
   assign select_register = (command_address <= ID);
@@ -128,7 +134,7 @@ module ren_register_block #(
       SYNCS[3:0]:       register_value = sync_counter;
       RECOVERIES[3:0]:  register_value = recovery_counter;
       STALLS[3:0]:      register_value = stall_counter;
-      ID[3:0]:          register_value = {ID_CODE, 8'd0, 8'(LANES)};
+      ID[3:0]:          register_value = {ID_CODE, revision, 8'(LANES)};
       default:          register_value = 32'd0;
     endcase
   end
