@@ -23,8 +23,10 @@ read_lef $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 flow_source $::env(PLATFORM_DIR)/setRC.tcl
 
-# Read the RTL
-read_rtl -top $design -parameter LANES=$::env(LANES) {*}$::env(RTL_FILES)
+# Read the RTL, with the revision wrapper a black box
+# The wrapper is synthesized apart, so that no logic here depends on its tie cells' values and a
+# netlist of another revision differs only in the bit nets' connections.
+read_rtl -blackbox ren_revision -top $design -parameter LANES=$::env(LANES) {*}$::env(RTL_FILES)
 
 # Keep every register of the RTL, storing its own value
 set_design_rules -same_polarity

@@ -2,6 +2,7 @@
 
 # Synthesis
 SYNTHESIS = HINTS_DIR=$(RUN)/hints gatesyn tools/synth.tcl
+REVISION_SYNTHESIS = gatesyn tools/synth_revision.tcl
 SYNTHESIS_SUMMARY = grep -h -E "FLOW-04[0-2]|^fold loop"
 
 # Layout stages and their reports
