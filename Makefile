@@ -38,13 +38,16 @@ endef
 
 # Synthesis
 $(RUN)/synth.stamp: FORCE
-	$(call stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk flow/assign_vt.py,LANES=$(LANES) $(DONT_USE_CELLS) $(CLOCK_GATE_CELL) $(CLOCK_GATE_BITS) $(MAP_REGISTERS))
+	$(call stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/synth_revision.tcl tools/tools.mk flow/inline_revision.py flow/assign_vt.py,LANES=$(LANES) $(DONT_USE_CELLS) $(CLOCK_GATE_CELL) $(CLOCK_GATE_BITS) $(MAP_REGISTERS))
 
+# The block leaves the revision wrapper a black box; the wrapper's own netlist is joined to it
 $(RUN)/synth.v: $(RUN)/synth.stamp
 	SDC_FILE=constraints/sheave_ren_func.sdc NETLIST=$(RUN)/synth_mapped.v FOLD_LOOP_LIST=$(RUN)/fold_loop.txt REPORT_DIR=$(RUN)/reports \
 	  $(SYNTHESIS) > $(RUN)/logs/synth.log 2>&1 || { tail -20 $(RUN)/logs/synth.log; exit 1; }
 	@$(SYNTHESIS_SUMMARY) $(RUN)/logs/synth.log
-	python3 flow/assign_vt.py $(RUN)/synth_mapped.v $(RUN)/fold_loop.txt $@ $(RUN)/reports/synth_vt.txt
+	REVISION_NETLIST=$(RUN)/revision.v $(REVISION_SYNTHESIS) > $(RUN)/logs/synth_revision.log 2>&1 || { tail -20 $(RUN)/logs/synth_revision.log; exit 1; }
+	python3 flow/inline_revision.py $(RUN)/synth_mapped.v $(RUN)/revision.v $(RUN)/synth_joined.v
+	python3 flow/assign_vt.py $(RUN)/synth_joined.v $(RUN)/fold_loop.txt $@ $(RUN)/reports/synth_vt.txt
 
 # Layout stages
 $(RUN)/floorplan.stamp: $(RUN)/synth.stamp FORCE
