@@ -49,6 +49,26 @@ $(RUN)/synth.v: $(RUN)/synth.stamp
 	python3 flow/inline_revision.py $(RUN)/synth_mapped.v $(RUN)/revision.v $(RUN)/synth_joined.v
 	python3 flow/assign_vt.py $(RUN)/synth_joined.v $(RUN)/fold_loop.txt $@ $(RUN)/reports/synth_vt.txt
 
+# Synthesis of another revision, whose netlist must differ from synth.v only in the flipped bits' tie cells
+REVISION_OTHER ?= 1
+REVISION_WORK = $(RUN)/revision_$(REVISION_OTHER)
+REVISION_COMPARE = python3 scripts/revision_compare.py --base-rtl rtl/ren_revision.sv --other-rtl $(REVISION_WORK)/rtl/ren_revision.sv
+.PHONY: revision-compare case-revision_compare
+revision-compare: $(RUN)/synth.v
+	@mkdir -p $(REVISION_WORK)/rtl
+	sed "s/\(parameter logic \[7:0\] REVISION = \)8'd[0-9]*/\18'd$(REVISION_OTHER)/" rtl/ren_revision.sv > $(REVISION_WORK)/rtl/ren_revision.sv
+	$(MAKE) --no-print-directory RUN=$(REVISION_WORK)/build \
+	  RTL_FILES="$(filter-out rtl/ren_revision.sv,$(RTL_FILES)) $(REVISION_WORK)/rtl/ren_revision.sv" $(REVISION_WORK)/build/synth.v
+	@scripts/run_check.sh revision_compare $(REVISION_WORK)/compare.log \
+	  $(REVISION_COMPARE) --base $(RUN)/synth.v --other $(REVISION_WORK)/build/synth.v
+
+# The comparison must fail a netlist of the other revision with one gate's inputs swapped
+case-revision_compare:
+	@[ -f $(REVISION_WORK)/build/synth.v ] || { echo "case-revision_compare: no $(REVISION_WORK)/build/synth.v, run make revision-compare first"; exit 1; }
+	@python3 tests/cases/revision_compare_rewired.py $(REVISION_WORK)/build/synth.v $(REVISION_WORK)/rewired.v
+	@scripts/run_case.sh revision_compare $(REVISION_WORK)/case.log "differences outside the flipped bits' tie cells" \
+	  $(REVISION_COMPARE) --base $(RUN)/synth.v --other $(REVISION_WORK)/rewired.v
+
 # Layout stages
 $(RUN)/floorplan.stamp: $(RUN)/synth.stamp FORCE
 	$(call stamp,$< $(FLOW_SCRIPTS) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl,)
@@ -60,7 +80,7 @@ $(RUN)/grid.stamp: $(RUN)/scan.stamp FORCE
 	$(call stamp,$< $(FLOW_SCRIPTS) flow/grid.tcl,)
 
 $(RUN)/placed.stamp: $(RUN)/grid.stamp FORCE
-	$(call stamp,$< $(FLOW_SCRIPTS) $(FUNC_SDC) flow/place.tcl,)
+	$(call stamp,$< $(FLOW_SCRIPTS) $(FUNC_SDC) flow/place.tcl flow/spares.tcl flow/spare_plan.py flow/regions.tcl flow/overflow_gcells_release_1_2.txt,)
 
 $(RUN)/floorplan.odb: $(RUN)/floorplan.stamp | $(RUN)/synth.v
 $(RUN)/scan.odb: $(RUN)/scan.stamp | $(RUN)/floorplan.odb
@@ -286,7 +306,7 @@ port-skew-case:
 
 # The project's own checks, each ending in a CHECK line
 OWN := build/own
-OWN_CHECKS := power_ratio utilization slvt_share clock_slew scan_shift reset_x gate_idle
+OWN_CHECKS := power_ratio utilization slvt_share clock_slew scan_shift reset_x gate_idle spare_report
 OWN_OPENROAD := openroad -no_init -no_splash -threads 1 -exit
 OWN_SIMULATOR := tools/own_sim.sh
 OWN_CELLS := $(OWN)/cells/kit_cells.v
@@ -387,6 +407,43 @@ case-gate_idle: $(OWN_CELLS)
 	    python3 scripts/gate_idle.py $(GATE_IDLE_ARGS) --patch tests/cases/gate_idle_mutant_$$number.patch \
 	    --work $(OWN)/cases/gate_idle_mutant_$$number || failed=$$((failed + 1)); \
 	done; [ $$failed -eq 0 ]
+
+# Spare groups and revision field of one stage: synth reads the synthesized netlist, a layout stage its DEF
+# against the spare record. The spare clock buffers' record counts from the clock-tree stage on.
+SPARE_STAGE ?= final
+SPARE_REPORT = python3 scripts/spare_report.py $(addprefix --lef ,$(CLASS_LEFS)) --revision-rtl rtl/ren_revision.sv
+spare_layout = --def $(1) --stage $(2) --record $(3) --clock-record $(RUN)/reports/spare_clocks.txt --regions $(RUN)/reports/regions.txt
+spare_inputs = $(if $(filter synth,$(1)),--netlist $(RUN)/synth.v,$(call spare_layout,$(RUN)/$(1).def,$(1),$(RUN)/reports/spares.txt))
+.PHONY: spare-report
+spare-report:
+	@scripts/run_check.sh spare_report $(RUN)/logs/spare_report_$(SPARE_STAGE).log $(SPARE_REPORT) \
+	  $(call spare_inputs,$(SPARE_STAGE)) --output $(RUN)/reports/spare_report_$(SPARE_STAGE).txt
+
+own-spare_report:
+	@scripts/run_check.sh spare_report $(OWN)/logs/spare_report.log $(SPARE_REPORT) $(call spare_inputs,final) \
+	  --output $(RUN)/reports/spare_report_final.txt
+
+# The report must fail the placed layout without the east region's groups, with a spare input off its tie net and
+# with a spare moved, and the synthesized netlist without the TIEHI cell of revision bit 3
+SPARE_CASE := $(OWN)/cases/spare_report
+case-spare_report: tests/cases/spare_report_layout.py tests/cases/spare_report_no_tiehi.py
+	@mkdir -p $(SPARE_CASE)
+	@python3 tests/cases/spare_report_layout.py --def $(RUN)/placed.def --record $(RUN)/reports/spares.txt --region east \
+	  --output $(SPARE_CASE)
+	@python3 tests/cases/spare_report_no_tiehi.py $(RUN)/synth.v $(SPARE_CASE)/no_tiehi.v
+	@failed=0; \
+	scripts/run_case.sh spare_report $(SPARE_CASE)/stripped_region.log "region east holds [0-9]+ logic cells and no group" \
+	  $(SPARE_REPORT) $(call spare_layout,$(SPARE_CASE)/stripped_region.def,placed,$(SPARE_CASE)/stripped_region_spares.txt) \
+	  --output $(SPARE_CASE)/stripped_region.txt || failed=$$((failed + 1)); \
+	scripts/run_case.sh spare_report $(SPARE_CASE)/floating_input.log "spare_[0-9]+_nand2 lost its tie: input B is floating" \
+	  $(SPARE_REPORT) $(call spare_layout,$(SPARE_CASE)/floating_input.def,placed,$(RUN)/reports/spares.txt) \
+	  --output $(SPARE_CASE)/floating_input.txt || failed=$$((failed + 1)); \
+	scripts/run_case.sh spare_report $(SPARE_CASE)/moved_spare.log "spare_[0-9]+_flop moved from \([0-9.]+, [0-9.]+\) to" \
+	  $(SPARE_REPORT) $(call spare_layout,$(SPARE_CASE)/moved_spare.def,placed,$(RUN)/reports/spares.txt) \
+	  --output $(SPARE_CASE)/moved_spare.txt || failed=$$((failed + 1)); \
+	scripts/run_case.sh spare_report $(SPARE_CASE)/no_tiehi.log "revision bit 3: u_regport\.u_block\.u_revision\.g_bit\[3\]\.u_high missing" \
+	  $(SPARE_REPORT) --netlist $(SPARE_CASE)/no_tiehi.v --output $(SPARE_CASE)/no_tiehi.txt || failed=$$((failed + 1)); \
+	[ $$failed -eq 0 ]
 
 # Hand-off views for chip integration: GDS, abstract, timing models, netlist, parasitics and constraints
 # The timing models come from the functional constraints without set_driving_cell, kept in model_sdc.
