@@ -162,6 +162,7 @@ set plain_flops {}
 set scan_flops {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+    if {[string match $spare_prefix* [$inst getName]]} continue
     if {[string match SDFH* $master]} { lappend scan_flops $inst; continue }
     if {[string match DFF* $master] && ![string match DFFASRHQN* $master]} { lappend plain_flops [$inst getName] }
 }

@@ -183,7 +183,7 @@ foreach mode $modes {
 # analysis or a tie cell holds shuts or opens its registers for the whole mode.
 set clock_gates {}
 foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} { lappend clock_gates [$inst getName] }
+    if {[string match ICG* [[$inst getMaster] getName]] && ![string match $spare_prefix* [$inst getName]]} { lappend clock_gates [$inst getName] }
 }
 verdict clock_gates:count [expr {[llength $clock_gates] > 0}] "[llength $clock_gates] clock gates" 1
 foreach mode $modes {

@@ -213,7 +213,7 @@ set group_span [expr {round($clock_group_span * $dbu)}]
 set gate_sizes {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R}
 set gates {}
 foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates $inst }
+    if {[string match ICG* [[$inst getMaster] getName]] && ![string match $spare_prefix* [$inst getName]]} { lappend gates $inst }
 }
 set sized 0
 set split 0
@@ -320,6 +320,9 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     estimate_parasitics -placement
 }
 report_figure port_delay_buffers $delayed
+
+# Hang the spare clock buffers before the repair, which then sees their loads
+source [file dirname [info script]]/spare_clocks.tcl
 
 # Repair setup, then hold with a margin, in both modes at both corners
 repair_timing -setup -setup_margin $setup_margin

@@ -58,6 +58,9 @@ while {[llength $remaining]} {
 set_dont_touch [concat $bypass_cells $mode_buffers]
 report_figure scan_mode_sync_buffers [expr {[llength $mode_buffers] - 1}]
 
+# Place the spare groups among the globally placed cells
+source [file dirname [info script]]/spares.tcl
+
 # Repair setup, swapping thresholds by slack
 set_opt_config -keep_sizing_vt 0
 repair_timing -setup -setup_margin $setup_margin

@@ -29,7 +29,7 @@ proc scan_loads {net} {
 }
 
 # Follow each chain from its scan input to its scan output
-set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
+set scan_flops [scan_flop_cells]
 set chains {}
 for {set chain 0} {$chain <= $scan_register_chain} {incr chain} {
     set order {}

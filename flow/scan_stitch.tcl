@@ -19,7 +19,7 @@ set core_flops [flop_places clk]
 set register_flops [flop_places reg_clk]
 report_figure core_scan_flops [llength $core_flops]
 report_figure register_scan_flops [llength $register_flops]
-if {[llength $core_flops] + [llength $register_flops] != [llength [get_cells -hierarchical -filter "ref_name =~ SDFH*"]]} {
+if {[llength $core_flops] + [llength $register_flops] != [llength [scan_flop_cells]]} {
     error "some scan flops are on neither clock"
 }
 

@@ -42,6 +42,14 @@ set top_strap_pitch [expr {2 * $bump_offset / 7}]
 set place_density 0.68
 set setup_margin 0.0
 
+# Spare groups
+set spare_prefix spare_
+# The reach is the Manhattan length of each wire that a metal-only change adds to reach a spare.
+# The units that a functional change most likely touches get groups within a shorter reach.
+set spare_reach 15.0
+set spare_control_units {u_regport u_checkpoint u_output}
+set spare_control_share 0.85
+
 # Scan chains
 set scan_core_chains 15
 set scan_register_chain 15
@@ -56,6 +64,8 @@ set hold_margin 10
 set clock_ndr half
 # The specification's bound on the port registers' clock at SS, 5% of the period about the mean
 set port_skew_limit 45
+set spare_clock_buffer BUFx4_ASAP7_75t_R
+set spare_clock_register_count 2
 
 # Global route
 set clock_min_routing_layer M4

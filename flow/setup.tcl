@@ -64,6 +64,15 @@ proc report_figure {name value} {
     puts "report: $name $value"
 }
 
+# List the scan flops of the design, which leaves the spare flops out
+proc scan_flop_cells {} {
+    set cells {}
+    foreach cell [get_cells -hierarchical -filter "ref_name =~ SDFH*"] {
+        if {![string match $::spare_prefix* [get_full_name $cell]]} { lappend cells $cell }
+    }
+    return $cells
+}
+
 # Read the kit with the slow and the fast libraries
 proc read_scene_views {} {
     foreach file $::lef_files { read_lef $file }
