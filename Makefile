@@ -576,8 +576,10 @@ cell-classes:
 	@python3 scripts/repair_roots.py $(RUN)/final.v --def $(RUN)/final.def $(addprefix --lef ,$(CLASS_LEFS)) \
 	  --stages $(foreach stage,placed stitched cts global_route routed eco,$(stage)=$(RUN)/$(stage).def) | tee $(CLASSES)/repair_roots.txt
 
-# The classes must fail a netlist line that they cannot read and a cell that no LEF defines
-CELL_CLASS_CASES := operator:"unparsed line: assign ready_next" hierarchy:"ren_clock_gate, which no LEF defines"
+# The classes must fail a netlist line that they cannot read, a cell that no LEF defines, a spare of a type that
+# placement does not make and a cell in the revision field that is no tie
+CELL_CLASS_CASES := operator:"unparsed line: assign ready_next" hierarchy:"ren_clock_gate, which no LEF defines" \
+  spare:"spare_000_nand3 is named as a spare" revision:"g_bit\[0\]\.u_buffer of the revision field is of BUFx2_ASAP7_75t_R, not a tie"
 case-cell_classes:
 	@failed=0; for entry in $(CELL_CLASS_CASES); do name=$${entry%%:*}; reason=$${entry#*:}; \
 	  scripts/run_case.sh cell_classes $(OWN)/cases/cell_classes_$$name.log "$$reason" \

@@ -24,6 +24,10 @@ CLASSES = (
     ("port_buffer", "port buffers"),
     ("scan_enable_tree", "scan-enable tree"),
     ("other_logic", "other logic"),
+    ("spare_group", "spare group cells"),
+    ("spare_clock_buffer", "spare clock buffers"),
+    ("revision_tie", "revision tie cells"),
+    ("revision_read", "revision read gates"),
 )
 APART = (
     ("tap", "taps"),
@@ -45,6 +49,19 @@ HOLD_LOAD_NAMES = {
 # Name prefixes of the cells that layout repair adds
 HOLD_PREFIX = "hold"
 REPAIR_PREFIX = "rebuffer"
+
+# Spare cells, named by the placement and clock-tree stages
+SPARE_PREFIX = "spare_"
+SPARE_TYPES = ("inverter_1", "inverter_2", "buffer_2", "buffer_4", "nand2", "nor2", "and2", "or2", "xor2", "xnor2",
+               "aoi22", "oai22", "clock_gate", "flop", "tie")
+SPARE_GROUP = re.compile(r"^spare_(\d{3})_([a-z0-9_]+)$")
+SPARE_CLOCK = re.compile(r"^spare_clock_(clk|reg_clk)_\d+$")
+
+# Tie pairs of the metal revision field, one pair for each bit
+REVISION_PREFIX = "u_regport.u_block.u_revision."
+REVISION_TIE = re.compile(r"^u_regport\.u_block\.u_revision\.g_bit\[(\d+)\]\.u_(high|low)")
+REVISION_NET = "u_regport.u_block.revision[{}]"
+REVISION_BITS = 8
 
 # Cells with one input A and one output Y
 BUFFER_FAMILY = re.compile(r"^(BUF|HB)")
@@ -432,10 +449,66 @@ def port_buffer_cells(graph):
     return cells
 
 
+# Name the class of a cell named as a spare
+def spare_class(name):
+    if SPARE_CLOCK.match(name):
+        return "spare_clock_buffer"
+    match = SPARE_GROUP.match(name)
+    if not match or match.group(2) not in SPARE_TYPES:
+        check.fail("-", f"{name} is named as a spare but is neither a group cell spare_NNN_TYPE nor a spare clock buffer")
+    return "spare_group"
+
+
+# Find the combinational cells that the revision ties drive, up to the first registers, macros and ports
+# The cone starts at the ties' outputs rather than at the bit nets' names, so that a buffer that layout adds
+# behind a tie, or a bit moved to the other cell of its pair, stays in it. A gate stands alone in the cone
+# when every input comes from the ties, a constant or another gate that stands alone.
+def revision_read_cells(graph):
+    bits = collections.defaultdict(set)
+    pending = []
+    for name in graph.netlist.instances:
+        match = REVISION_TIE.match(name)
+        if match:
+            pending += [(net, int(match.group(1))) for nets in graph.outputs[name].values() for net in nets]
+    roots = {net for net, _ in pending}
+    seen = set()
+    while pending:
+        net, bit = pending.pop()
+        if (net, bit) in seen:
+            continue
+        seen.add((net, bit))
+        for load, _ in graph.loads.get(net, []):
+            if load == "port":
+                continue
+            master = graph.master(load)
+            if master.clock_pins or master.kind == "BLOCK":
+                continue
+            bits[load].add(bit)
+            pending += [(output, bit) for nets in graph.outputs[load].values() for output in nets]
+
+    def constant(net):
+        driver = graph.drivers.get(net, (None, None))[0]
+        return net.startswith("1'b") or (driver not in (None, "port") and not graph.inputs[driver])
+
+    alone = set()
+    changed = True
+    while changed:
+        changed = False
+        for name in bits:
+            if name in alone:
+                continue
+            nets = [net for nets in graph.inputs[name].values() for net in nets]
+            if all(net in roots or constant(net) or graph.drivers.get(net, (None, None))[0] in alone for net in nets):
+                alone.add(name)
+                changed = True
+    return bits, alone
+
+
 def classify(graph, scan_enable):
     clock = clock_tree_cells(graph)
     scan_tree = fanout_tree_cells(graph, scan_enable)
     ports = port_buffer_cells(graph)
+    revision_read = revision_read_cells(graph)[0]
     classes = {}
     for name in graph.netlist.instances:
         master = graph.master(name)
@@ -450,12 +523,20 @@ def classify(graph, scan_enable):
             found = "decap"
         elif not master.kind.startswith("CORE") or master.kind == "CORE SPACER":
             check.fail("-", f"{name} is of {master.name}, LEF class {master.kind or 'none'}, which no class takes")
+        elif name.startswith(SPARE_PREFIX):
+            found = spare_class(name)
+        elif name.startswith(REVISION_PREFIX):
+            if graph.inputs[name] or not master.name.startswith("TIE"):
+                check.fail("-", f"{name} of the revision field is of {master.name}, not a tie cell")
+            found = "revision_tie"
         elif master.clock_pins:
             found = "clock_gate" if master.name.startswith("ICG") else "register"
         elif name in clock:
             found = "clock_tree"
         elif name in scan_tree:
             found = "scan_enable_tree"
+        elif name in revision_read:
+            found = "revision_read"
         elif name.startswith(HOLD_PREFIX):
             if kind is None:
                 check.fail("-", f"hold buffer {name} is of {master.name}, not a buffer or inverter")
@@ -515,6 +596,38 @@ def hold_chains(graph, classes):
     return lengths
 
 
+# Count the spare cells by type and clock, and the revision field's ties, bit nets and read gates
+def field_figures(graph, classes):
+    spare_types = collections.defaultdict(lambda: {"cells": 0, "area_um2": 0.0, "masters": set()})
+    groups = set()
+    for name, found in classes.items():
+        if found not in ("spare_group", "spare_clock_buffer"):
+            continue
+        master = graph.master(name)
+        if found == "spare_group":
+            group, kind = SPARE_GROUP.match(name).groups()
+            groups.add(group)
+        else:
+            kind = "clock_" + SPARE_CLOCK.match(name).group(1)
+        spare_types[kind]["cells"] += 1
+        spare_types[kind]["area_um2"] += master.area
+        spare_types[kind]["masters"].add(master.name)
+    bits, alone = revision_read_cells(graph)
+    nets = [REVISION_NET.format(bit) for bit in range(REVISION_BITS)]
+    present = [net for net in nets if graph.netlist.net(net) in graph.drivers or graph.netlist.net(net) in graph.loads]
+    gates = [{"instance": name, "master": graph.netlist.instances[name][0], "bits": sorted(bits[name]),
+              "alone": name in alone} for name in sorted(bits)]
+    return {
+        "spare_groups": len(groups),
+        "spare_types": {kind: {"cells": spare_types[kind]["cells"], "area_um2": round(spare_types[kind]["area_um2"], 3),
+                               "masters": sorted(spare_types[kind]["masters"])}
+                        for kind in SPARE_TYPES + ("clock_clk", "clock_reg_clk")},
+        "revision": {"tie_cells": sum(1 for found in classes.values() if found == "revision_tie"),
+                     "bit_nets": len(present), "read_gates": len(gates), "read_gates_alone": len(alone),
+                     "read_gate_cells": gates},
+    }
+
+
 def body():
     args = parse_arguments()
     masters = read_lef(args.lef)
@@ -532,6 +645,9 @@ def body():
         kinds[found][buffer_kind(master) or "other"] += 1
     cells = sum(counts[key] for key, _ in CLASSES)
     cell_area = sum(areas[key] for key, _ in CLASSES)
+    if cells + sum(counts[key] for key, _ in APART) != len(netlist.instances):
+        check.fail("-", f"the classes hold {sum(counts.values())} cells of the {len(netlist.instances)} instances")
+    fields = field_figures(graph, classes)
 
     # Print the classes, then what is counted apart
     print(f"Cells of {args.netlist} by class")
@@ -542,6 +658,31 @@ def body():
     print(f"{'cells, taps and macros aside':34s} {cells:8d} {'':7s} {'':8s} {'':9s} {cell_area:10.1f}")
     for key, label in APART:
         print(f"{label:34s} {counts[key]:8d} {'':7s} {'':8s} {'':9s} {areas[key]:10.1f}")
+
+    # Print the spare cells by type and the revision field's read gates
+    spares = fields["spare_types"]
+    if counts["spare_group"] or counts["spare_clock_buffer"]:
+        print()
+        print(f"Spare cells by type, {fields['spare_groups']} group{'' if fields['spare_groups'] == 1 else 's'}")
+        print(f"{'type':34s} {'cells':>8s} {'area um2':>10s}  master")
+        for kind, figures in spares.items():
+            print(f"{kind:34s} {figures['cells']:8d} {figures['area_um2']:10.1f}  {', '.join(figures['masters'])}")
+        print(f"{'all spares':34s} {sum(figures['cells'] for figures in spares.values()):8d} "
+              f"{sum(figures['area_um2'] for figures in spares.values()):10.1f}")
+    revision = fields["revision"]
+    if revision["tie_cells"] or revision["read_gates"]:
+        print()
+        print("Revision field")
+        print(f"{'tie cells':44s} {revision['tie_cells']:8d}")
+        print(f"{'bit nets u_regport.u_block.revision[i]':44s} {revision['bit_nets']:8d}")
+        print(f"{'read gates of ID bits [15:8]':44s} {revision['read_gates']:8d}")
+        print(f"{'of them fed by the revision bits alone':44s} {revision['read_gates_alone']:8d}")
+        print()
+        print("Read gates of the revision bits, to the first registers")
+        print(f"{'instance':40s} {'master':24s} {'bits':16s} alone")
+        for gate in revision["read_gate_cells"]:
+            print(f"{gate['instance']:40s} {gate['master']:24s} {','.join(map(str, gate['bits'])):16s} "
+                  f"{'yes' if gate['alone'] else 'no'}")
 
     # Print what each hold buffer drives and the chains' lengths
     hold_loads = collections.Counter(hold_load_kind(graph, classes, name)
@@ -577,6 +718,7 @@ def body():
             "cell_area_um2": round(cell_area, 3),
             "hold_loads": {key: hold_loads[key] for key in HOLD_LOADS},
             "hold_chains": {str(length): chains[length] for length in sorted(chains)},
+            **fields,
         }
         pathlib.Path(args.json).write_text(json.dumps(figures, indent=2) + "\n")
         check.progress(f"figures in {args.json}")

@@ -3,7 +3,8 @@
 source [file dirname [info script]]/../flow/setup.tcl
 source [file dirname [info script]]/own_check.tcl
 
-set classes {clock_tree clock_gate register hold_buffer repair_inverter repair_buffer port_buffer scan_enable_tree other_logic}
+set classes {clock_tree clock_gate register hold_buffer repair_inverter repair_buffer port_buffer scan_enable_tree other_logic
+             spare_group spare_clock_buffer revision_tie revision_read}
 
 # Read the class of each instance that cell_classes.py wrote
 proc read_instance_classes {path} {
