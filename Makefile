@@ -193,6 +193,15 @@ $(RUN)/reports/placement_units.png: $(RUN)/placed.odb scripts/unit_picture.py
 	python3 scripts/unit_picture.py --def $(RUN)/placed.def $(addprefix --lef ,$(CLASS_LEFS)) --run $(RUN_NAME) \
 	  --output $@ --counts $(RUN)/reports/placement_units.txt
 
+# Picture of the spare groups and spare clock buffers over the cells of one stage, by default the placed one
+SPARE_PICTURE_DEF ?= $(RUN)/placed.def
+.PHONY: spare-picture
+spare-picture:
+	@[ -f $(SPARE_PICTURE_DEF) ] || { echo "spare-picture: no $(SPARE_PICTURE_DEF), build the layout first"; exit 1; }
+	python3 scripts/spare_picture.py --def $(SPARE_PICTURE_DEF) $(addprefix --lef ,$(CLASS_LEFS)) --record $(RUN)/reports/spares.txt \
+	  --clock-record $(RUN)/reports/spare_clocks.txt --regions $(RUN)/reports/regions.txt --run $(RUN_NAME) \
+	  --output $(RUN)/reports/spares.png
+
 # Floorplan and scan targets of the placed design
 check: $(RUN)/placed.odb
 	CHECK_DEF=$(RUN)/placed.def CHECK_PLANNED_AREA=$$(awk '/^planned_area_um2/ {print $$2}' $(RUN)/reports/floorplan_targets.txt) \
