@@ -647,6 +647,29 @@ ir-estimate-case: scripts/ir_estimate.tcl scripts/supply_grid.tcl
 	  env $(IR_ESTIMATE_ENV) IR_SOURCES=tests/cases/ir_estimate_corner_bumps.power.toml IR_REPORT_DIR=$(IR_REPORT_DIR)/cases \
 	  $(LAYOUT) scripts/ir_estimate.tcl
 
+# Wire delay of the routed signal nets at SS, and the cost of a spare gate that a metal-only ECO wires into a path
+# The session extracts the layout with OpenROAD's extraction and the kit's rules, as the port skew does.
+# WIRE_DELAY_SPEF takes parasitics of the same DEF extracted before, which saves the extraction.
+WIRE_DELAY_DEF ?= $(RUN)/final.def
+WIRE_DELAY_SPEF ?=
+WIRE_DELAY_REPORT_DIR ?= $(RUN)/reports
+WIRE_DELAY_WORK ?= $(WIRE_DELAY_REPORT_DIR)/wire_delay
+WIRE_DELAY_OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
+.PHONY: wire-delay wire-delay-case
+wire-delay: private THREADS = 4
+wire-delay: scripts/wire_delay.tcl
+	@scripts/run_check.sh wire_delay $(WIRE_DELAY_WORK)/wire_delay.log env WIRE_DELAY_DEF=$(WIRE_DELAY_DEF) \
+	  WIRE_DELAY_SPEF=$(WIRE_DELAY_SPEF) WIRE_DELAY_REPORT=$(WIRE_DELAY_REPORT_DIR)/wire_delay.txt WIRE_DELAY_WORK=$(WIRE_DELAY_WORK) \
+	  $(WIRE_DELAY_OPENROAD) scripts/wire_delay.tcl
+	@cat $(WIRE_DELAY_REPORT_DIR)/wire_delay.txt
+
+# The measurement must fail a layout without routes
+wire-delay-case: private THREADS = 4
+wire-delay-case: scripts/wire_delay.tcl
+	@scripts/run_case.sh wire_delay $(WIRE_DELAY_WORK)/cases/wire_delay.log "no routed signal net in tests/cases/floorplan_bad.def" \
+	  env WIRE_DELAY_DEF=tests/cases/floorplan_bad.def WIRE_DELAY_REPORT=$(WIRE_DELAY_WORK)/cases/wire_delay.txt \
+	  WIRE_DELAY_WORK=$(WIRE_DELAY_WORK)/cases $(WIRE_DELAY_OPENROAD) scripts/wire_delay.tcl
+
 # Small picture of the final layout for the README
 readme-picture: $(RUN)/reports/final.png
 	convert $< -resize 440x -colors 64 doc/images/final.png
