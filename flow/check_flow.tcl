@@ -158,9 +158,11 @@ foreach mode $modes {
         no_output_delay -no_output_delay no_clock -no_clock multiple_clock -multiple_clock
         loops -loops generated_clocks -generated_clocks clock_gating -clock_gating
     } {
-        set found {unstitched_scan {} scan_paths {} others {}}
+        set found {unstitched_scan {} scan_paths {} spare_flops {} others {}}
         foreach name [setup_findings $option] {
-            if {[dict exists $open_scan_pins $name] || [dict exists $idle_scan_ports $name]} {
+            if {[regexp "^${spare_prefix}\\d+_flop/CLK\$" $name]} {
+                dict lappend found spare_flops $name
+            } elseif {[dict exists $open_scan_pins $name] || [dict exists $idle_scan_ports $name]} {
                 dict lappend found unstitched_scan $name
             } elseif {[regexp {^scan_(in|out)\[\d+\]$|/SI$} $name]} {
                 dict lappend found scan_paths $name
@@ -170,6 +172,19 @@ foreach mode $modes {
         }
         set others [dict get $found others]
         verdict constrained:$kind/$mode [expr {![llength $others]}] "[llength $others]: [some $others]"
+
+        # Pass the spare flops' clock pins only while each stays on its group's tie net
+        # A spare flop is no register of the design: its clock is tied low until a metal change uses it.
+        if {$kind eq "no_clock"} {
+            set untied {}
+            foreach name [dict get $found spare_flops] {
+                regexp {^(\S+)_flop/CLK$} $name -> group
+                set net [[[$block findInst ${group}_flop] findITerm CLK] getNet]
+                if {$net eq "NULL" || [$net getName] ne "${group}_low"} { lappend untied $name }
+            }
+            verdict constrained:spare_flops/$mode [expr {![llength $untied]}] \
+                "[llength $untied] of [llength [dict get $found spare_flops]] spare flops' clocks off their tie nets: [some $untied]"
+        }
         if {$kind ni {unconstrained_endpoints no_input_delay no_output_delay}} continue
         foreach {group description} {unstitched_scan "scan pins and ports that no chain reaches yet" scan_paths "scan ports and scan inputs of flops"} {
             set names [dict get $found $group]

@@ -17,9 +17,29 @@ foreach inst [$block getInsts] {
 }
 report_figure macro_clock_pins [dict size $macro_clocks]
 
-# Build both trees
+# Build both trees, the spares left out
+# The builder keeps its cells clear of fixed cells, and the spare groups cost the clk tree a level
+# (12 against 11 on the same placement), so they stand as placed cells while it runs. The builder
+# then makes room for its cells by moving placed cells, so each spare goes back to its place and is
+# fixed again, and the legalization below moves the tree's cells off the spares.
+set spares {}
+foreach inst [$block getInsts] {
+    if {[string match $spare_prefix* [$inst getName]]} {
+        lappend spares [list $inst {*}[$inst getLocation] [$inst getOrient]]
+        $inst setPlacementStatus PLACED
+    }
+}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr $clock_ndr
+set returned 0
+foreach spare $spares {
+    lassign $spare inst x y orient
+    if {[$inst getLocation] ne [list $x $y]} { incr returned }
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+}
+report_figure spares_returned $returned
 
 # Give the roots behind clock gates the smallest clock buffer
 # The builder puts the root cell at the root of every sub-tree behind a gate as well. The gated
