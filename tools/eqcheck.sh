@@ -30,12 +30,12 @@ for vt in SLVT LVT RVT; do
 done
 libraries+=("$library_dir/fakeram_32x46.lib" "$library_dir/fakeram7_64x28.lib")
 
-# Write the reference from the RTL, without the scan outputs
+# Write the reference from the RTL, without the scan outputs and with the revision wrapper a box, as synthesis left it
 echo "eqcheck: writing the reference from the RTL"
 library_options=()
 for library in "${libraries[@]}"; do library_options+=(--lib "$library"); done
 # shellcheck disable=SC2086
-gatesyn ref --top "$DESIGN" -G "LANES=$LANES" "${library_options[@]}" --remove-port scan_out \
+gatesyn ref --top "$DESIGN" -G "LANES=$LANES" "${library_options[@]}" --remove-port scan_out --blackbox ren_revision \
     --findings "$proof/findings.txt" -o "$proof/reference.v" $RTL_FILES > "$proof/reference.log" 2>&1 \
     || { tail -20 "$proof/reference.log"; exit 1; }
 

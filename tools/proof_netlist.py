@@ -6,6 +6,8 @@ import sys
 
 SCAN_FLOP = re.compile(r"^\s*SDFH\w+\s+(\\\S+|\S+)\s*\(", re.S)
 PHYSICAL_CELL = re.compile(r"^\s*(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_\w+\s")
+REVISION_CELL = re.compile(r"^\s*TIE(HI|LO)x1_ASAP7_75t_R\s+\\(\S+)\.u_revision\.g_bit\[(\d)\]\.u_(high|low)\s*\(\s*\.[HL]\((\S+)\s*\)\s*\)",
+                           re.S)
 
 
 def main():
@@ -43,7 +45,30 @@ def main():
     # Leave out taps, fill and decaps, which have no function
     kept_statements = [statement for statement in statements if not PHYSICAL_CELL.match(statement)]
     dropped = len(statements) - len(kept_statements)
-    text = ";\n".join(kept_statements)
+
+    # Put the revision field's tie cells back into the black box that synthesis left
+    # The synthesis stages that guide the proof hold ren_revision as a box, and the reference boxes it too,
+    # so the proof compares the bit nets at the box's pins. Sign-off's equiv and rtl prove the tie values.
+    bits = {}
+    boxed = []
+    parent = None
+    for statement in kept_statements:
+        match = REVISION_CELL.match(statement)
+        if not match:
+            boxed.append(statement)
+            continue
+        kind, parent, bit, side, net = match.groups()
+        if net.lstrip("\\") == f"{parent}.revision[{bit}]":
+            bits[int(bit)] = net + " " if net.startswith("\\") else net
+    cells = len(kept_statements) - len(boxed)
+    if cells:
+        if cells != 16 or sorted(bits) != list(range(8)):
+            sys.exit(f"proof_netlist: {cells} revision tie cells with bit nets {sorted(bits)}, "
+                     "expected 16 cells and bits 0 to 7")
+        port = ", ".join(bits[bit] for bit in range(7, -1, -1))
+        end = next(index for index, statement in enumerate(boxed) if "endmodule" in statement)
+        boxed.insert(end, f"  ren_revision \\{parent}.u_revision  (\n    .revision({{ {port} }})\n  )")
+    text = ";\n".join(boxed)
 
     with open(target, "w") as handle:
         handle.write(text)
