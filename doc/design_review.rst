@@ -12,6 +12,9 @@ rows as the design went on.
   machine added F0 to F5.
 - A reading of release 1.1 added F6, F7 and G1 to G5, and the first whole
   sign-off run of release 1.2 added F8.
+- The release review of 1.2 added F9 and F10.
+- A review of the plan for release 1.3, which adds spare cells and a metal
+  revision field, added H1 to H7.
 
 Each row gives the failing case, its severity, the fix that the
 specification now carries, and the bench run (``test=NAME``) or layout run
@@ -25,7 +28,7 @@ that covers it. The state of each run is in the README.
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Test or run
    * - R1
      - Fold chains resolved from the root let a later link refer to a
        register that an earlier link's commit releases. The stack pointer at
@@ -383,3 +386,114 @@ that covers it. The state of each run is in the README.
        on the final layout.
      - ``make port-skew`` on each tree (run record Lanes' path and clock
        tree) and ``clocks`` in the release run release-1.2.
+
+Release review of 1.2
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - F9
+     - The release run release-1.2 ran in a clone with no locked
+       specification folder beside it, so sign-off's ``lock`` check reported
+       itself not applicable.
+     - serious
+     - The release runs from a clean clone with the specification's locked
+       folder beside it, as in CI's checkout, and the release record gives
+       the result of ``lock``.
+     - ``lock`` in the release run release-1.3.
+   * - F10
+     - The release run's own checks were stopped before they ended, and the
+       README's figures of the own checks came from a build in the working
+       folder.
+     - minor
+     - The release record takes its own checks from the release run itself.
+     - The own checks in the release run release-1.3.
+
+Review of the plan for release 1.3
+----------------------------------
+
+The plan adds a field of spare cells and a metal revision field in ID, so
+that a functional fix after tape-out can change metal only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - H1
+     - A spare scan flop with its clock tied low stops the flow. Scan
+       stitching stops on ``some scan flops are on neither clock`` and the
+       restitch on ``the chains do not hold every scan flop once``. The
+       floorplan check's ``scan_chains`` fails on the flops outside any
+       chain, and a dont_touch flop stops the tree builder.
+     - serious
+     - Every spare's name starts with ``spare_``. Scan stitching, the
+       restitch, the chain checks, the clock-gate sizing, the flow checks
+       and the tree builder leave the spares out by that prefix.
+     - ``make final`` with the spare flops, the flow checks and the
+       floorplan check in CI, and the whole run signoff-14.
+   * - H2
+     - Synthesis flattens the wrapper and removes every TIEHI whose output
+       nothing reads. A change of revision would then need a new cell, which
+       sign-off's ``frozen`` check with the base layers kept rejects, and the
+       repair could rebuild the logic that reads the bits.
+     - serious
+     - Both cells of each pair and the bit nets are kept. The wrapper is
+       synthesized apart and stays a black box in the block's synthesis. The
+       cells are dont_touch in the layout and are counted in the synthesized
+       netlist and at every stage.
+     - The spare report on ``synth.v`` and on every stage, its bad case with
+       one TIEHI missing, and ``make revision-compare``.
+   * - H3
+     - The locked bench expects ID to read {0x5245, 0x00, LANES} in four
+       places, so the first metal revision fails ``bench`` and ``gatesim``
+       on its own RTL and netlists.
+     - serious
+     - The metal-only change after release 1.3 lifts the lock on the bench
+       and model and sets it again at its release. The bench then takes the
+       expected revision from the RTL parameter.
+     - The release run of that change, not yet run.
+   * - H4
+     - A spare flop joined to the nearest clock-tree leaf takes whatever
+       gated clock runs there, and near the register port the nearest leaf
+       may carry ``clk`` rather than ``reg_clk``.
+     - serious
+     - Each group has its own clock gate, and spare clock buffers stand on
+       the free-running tree of each clock. The spare report gives each
+       group's distance to them and to the nets of each gated sub-tree.
+     - The spare report on the final layout in the whole run signoff-14.
+   * - H5
+     - The flow checks accept 435 tracks of global-route overflow and fail
+       one more. The tie nets add horizontal demand on M2, and fixed cells
+       shift the placement.
+     - serious
+     - The groups stay out of the gcells that overflowed in release 1.2's
+       global route, and each arrangement of groups is judged at global
+       route.
+     - Global route of each arrangement, by region and direction (run record
+       Spare field).
+   * - H6
+     - The plan stated the reach per axis. An inserted gate needs a wire in
+       and a wire out, and a reach for every standard cell cannot hold with
+       the map flops left out.
+     - minor
+     - The reach is a Manhattan distance per leg, and its cost is 2r of wire
+       and the gate that drives it. The exempt cells are named.
+     - ``make wire-delay`` and the spare report.
+   * - H7
+     - The plan's bound on cells left out the 16 tie cells and the read gates
+       for ID bits [15:8].
+     - minor
+     - The bound counts them, and ``make cell-classes`` counts them apart.
+     - ``make cell-classes`` in the release run release-1.3.

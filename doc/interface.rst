@@ -472,7 +472,9 @@ acknowledges while the core domain is in reset.
    * - 0x00A
      - ID
      - read
-     - [31:16] 0x5245. [7:0] LANES.
+     - [31:16] 0x5245. [15:8] metal revision, 0 in release 1.3 and raised
+       by each metal-only change. [7:0] LANES. The revision tells software
+       which metal version of the layout it runs on.
    * - 0x020 + r
      - SPEC_MAP r
      - read

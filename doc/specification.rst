@@ -366,6 +366,71 @@ Data flows from west to east. The regions are sized from their areas: about
 
 Macro halos are 2 um, and rows beside a macro are kept full height for taps.
 
+Spare cells and the revision field
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.3 the layout holds a spare field and a metal revision field,
+so that a functional fix after tape-out can change metal only. The Sheave-REN
+integration notes describe how such a change uses them. Each decision below
+comes with its reason.
+
+- **Mix.** A group holds an INVx1, INVx2, BUFx2, BUFx4, NAND2x1, NOR2x1,
+  AND2x2, OR2x2, XOR2x1, XNOR2x1, AOI22x1 and OAI22x1, one ICGx1 clock gate,
+  one SDFHx1 scan flop and its own TIELOx1, 15 cells and 1.94 um2 in three
+  rows 2.48 um wide. These are the smallest sizes that the flow's dont-use
+  list allows, all of the R flavour, so that the spares add the least area
+  and leakage and no SLVT share. Three short rows keep the tie net short and
+  put every cell within 1.7 um of the group's centre.
+- **Ties and names.** Every input of a group, the flop's clock, data, scan
+  input and scan enable and the clock gate's clock and enables included, is
+  tied low through the group's own tie cell, and the outputs stay open, so a
+  change frees a spare by cutting it from one local net. Every spare's name
+  starts with ``spare_``. Spares are FIXED and dont_touch, and scan
+  stitching, the chain checks, the restitch, the clock-gate sizing and the
+  flow checks leave them out by that prefix.
+- **Reach.** Every logic cell has a group within 15 um, counted as a
+  Manhattan distance per leg, since an inserted gate needs a wire in and a
+  wire out. Measured on release 1.2's final layout at SS (``make
+  wire-delay``), the wire costs only 0.05 to 0.1 ps per um, but the gate
+  driving it costs about 2 ps per um of reach: a NAND2x1 with 15 um in and
+  15 um out adds 48.9 ps to a path, an INVx1 42.3 ps and an AND2x2 51.8 ps,
+  before the 5% late derate. A shorter reach saves little delay and costs
+  many groups: at 12 um the cover took 249 groups and 1.6 points of
+  utilization against 160 groups and 1.1 points at 15 um (run record Spare
+  field). Paths with less slack need a change that resizes or reuses cells
+  in place.
+- **Exempt cells.** The map flops' core and the fold loop hold no group,
+  since no path there has the slack for a spare. The fold-loop cells and every
+  cell in a 5 um tile where they are at least half of the cells are exempt,
+  and the spare report names them.
+- **Placement.** The placement stage places the groups after global placement,
+  by query on the placed cells. Groups go first on a lattice of diamonds of
+  the reach, turned by 45 degrees, each on the nearest legal place, and more
+  groups cover what the moved places leave out, so the regions get groups in
+  proportion to their logic cells. The register block, the checkpoint and
+  in-flight control (``u_checkpoint``) and the output stage get more groups,
+  within 0.85 of the reach. No group stands on a gcell that overflowed in
+  release 1.2's global route, since each tie net adds horizontal wire on M2.
+- **Clock taps.** A spare flop needs its unit's clock, which is gated for
+  most units and free-running for the commit lanes, redirect capture,
+  credits and synchronisers. Each group therefore has its clock gate, and the
+  clock-tree stage hangs two BUFx4 spare clock buffers on nets of the
+  free-running ``clk`` tree in each logic region and two on the free-running
+  ``reg_clk`` tree beside the register port, with open outputs.
+- **Clock tree.** The tree builder keeps its cells clear of fixed cells, and
+  with the groups fixed the ``clk`` tree got a twelfth level on the same
+  placement, which clocked the port registers later and cost hold buffers.
+  The groups therefore stand as placed cells while the tree is built and are
+  fixed again before anything moves.
+- **Revision field.** ID bits [15:8] read the metal revision, 0 in release
+  1.3. ``ren_revision`` holds a TIEHI and a TIELO for each bit with the bit's
+  net on the cell that ``REVISION`` names. Synthesis builds the wrapper apart
+  and leaves it a black box in the block, so that no logic depends on the
+  tie values and a netlist of another revision differs only in the bit nets'
+  connections (``make revision-compare``). The placement stage puts each
+  pair side by side beside the bit's readers, fixed and dont_touch, so that a
+  flip is a short jog in metal.
+
 Power
 -----
 
