@@ -22,8 +22,10 @@ proc walk_clock_net {net} {
         }
         foreach output [get_pins -of_objects $cell -filter "direction==output"] {
             set ::tree_pins([get_property $output full_name]) $output
-            set output_net [get_nets -quiet -of_objects $output]
-            if {[llength $output_net] == 1} { walk_clock_net $output_net }
+
+            # Stop at an open output, such as a spare clock buffer's, for which get_nets gives no net object
+            set output_net [$output net]
+            if {$output_net ne "NULL" && $output_net ne ""} { walk_clock_net $output_net }
         }
     }
 }
@@ -73,10 +75,18 @@ run_check clock_slew {
     foreach name [lrange $::data_sinks 0 4] { progress "clock reaches a data pin: $name" }
 
     # Every pin that the timer sees as clock must be in the walk
+    # The spare flops' and clock gates' clock pins are tied low until a metal change uses them, so they are left out.
     set missed 0
+    set spare_pins 0
     foreach pin [get_pins -hierarchical -filter "is_clock==1" *] {
-        if {![info exists ::tree_pins([get_property $pin full_name])]} { incr missed }
+        set name [get_property $pin full_name]
+        if {[string match spare_* $name]} {
+            incr spare_pins
+            continue
+        }
+        if {![info exists ::tree_pins($name)]} { incr missed }
     }
+    progress "$spare_pins clock pins of spare cells left out"
     if {$missed > 0} { check_fail - "the walk missed $missed pins that the timer counts as clock" }
     if {$::sinks == 0} { check_fail - "no register or macro clock pin found" }
 

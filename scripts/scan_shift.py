@@ -103,7 +103,11 @@ def body():
     if len(set(listed)) != len(listed):
         check.fail("-", "a flop is listed twice in the chain file")
     in_netlist = netlist_scan_flops(netlist)
-    check.progress(f"{netlist}: {len(in_netlist)} scan flops")
+
+    # Leave out the spare flops, which join a chain only when a metal change uses them
+    spares = {name for name in in_netlist if name.startswith("spare_")}
+    in_netlist -= spares
+    check.progress(f"{netlist}: {len(in_netlist)} scan flops, {len(spares)} spare flops left out")
     missing = sorted(set(listed) - in_netlist)
     unlisted = sorted(in_netlist - set(listed))
     if missing:
