@@ -99,7 +99,7 @@ def read_def(path):
 
 # Read the reach, exempt zones, exempt cells and groups of the placement stage's record
 def read_record(path):
-    record = {"reach": None, "cover_reach": None, "zones": [], "exempt": set(), "groups": {}, "cells": {}}
+    record = {"reach": None, "cover_reach": None, "zones": [], "exempt": set(), "groups": {}, "cells": {}, "revision": {}}
     for number, line in enumerate(need_file(path).read_text().splitlines(), 1):
         fields = line.split()
         if not fields:
@@ -116,6 +116,8 @@ def read_record(path):
             record["groups"][fields[1]] = (fields[2], float(fields[3]), float(fields[4]))
         elif fields[0] == "cell" and len(fields) == 6:
             record["cells"][fields[1]] = fields[2]
+        elif fields[0] == "revision_cell" and len(fields) == 6:
+            record["revision"][fields[1]] = fields[2]
         else:
             fail(f"{path}:{number}: unparsed line: {line.strip()}")
     if record["reach"] is None or not record["groups"]:
