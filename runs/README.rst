@@ -587,6 +587,51 @@ decided something follows the table.
      - 108,837
      - 139.9 x 209.8
 
+   * - trial-spare-a2
+     - 555cde0
+     - 8
+     - global route, spare field A2 (160 groups, tree built around them)
+     - -2.1
+     - not read
+     - +9.9
+     - 260
+     - not routed
+     - 98,993
+     - 139.9 x 209.8
+   * - trial-spare-b
+     - 555cde0
+     - 8
+     - global route, spare field B (reach 12 um, 249 groups)
+     - -6.2
+     - not read
+     - +9.3
+     - 306
+     - not routed
+     - 99,015
+     - 139.9 x 209.8
+   * - trial-spare-c
+     - 555cde0
+     - 8
+     - global route, spare field C (no keep-out of release 1.2's overflow)
+     - +0.4
+     - not read
+     - +10.1
+     - 328
+     - not routed
+     - 99,005
+     - 139.9 x 209.8
+   * - trial-spare-e
+     - a71db38
+     - 8
+     - final, spare field E (groups left out of the tree build)
+     - +3.5
+     - 0
+     - +10.9
+     - 288
+     - 0
+     - 98,993
+     - 139.9 x 209.8
+
 Records
 -------
 
@@ -615,3 +660,6 @@ Records
   the clock-tree trials, the overflow by region and direction, the macro
   arrangements compared at global route, and the hold buffers behind the
   cell count of release 1.2.
+- Spare field: the revision field in synthesis, the spare arrangements judged
+  at global route, the clock tree's extra level behind the fixed groups, the
+  cost of the reach and the layout of release 1.3.
