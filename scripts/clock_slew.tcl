@@ -21,11 +21,11 @@ proc walk_clock_net {net} {
             continue
         }
         foreach output [get_pins -of_objects $cell -filter "direction==output"] {
-            set ::tree_pins([get_property $output full_name]) $output
-
-            # Stop at an open output, such as a spare clock buffer's, for which get_nets gives no net object
+            # Stop at an open output, such as a spare clock buffer's, which has no net to time or extract
             set output_net [$output net]
-            if {$output_net ne "NULL" && $output_net ne ""} { walk_clock_net $output_net }
+            if {$output_net eq "NULL" || $output_net eq ""} continue
+            set ::tree_pins([get_property $output full_name]) $output
+            walk_clock_net $output_net
         }
     }
 }
