@@ -7,9 +7,43 @@ Sheave-REN interface document specifies the behaviour at the ports. This page
 covers the outline, power, clocks and timing that the core must match, what
 the core must provide, and the hand-off views.
 
-Every figure on this page comes from run release-1.2 on commit a90e735
-(Sheave-REN runs, Releases, Release 1.2), from a clean clone, and each
-section names the make target of its figures.
+Every figure on this page comes from run release-1.3, in its release clone
+at commit 42e55dd, the layout of release commit fab23da (Sheave-REN runs,
+Releases, Release 1.3), unless its section names another run. Sign-off's
+figures come from run signoff-14, the same layout. Each section names the
+make target of its figures.
+
+What changed in release 1.3
+---------------------------
+
+Release 1.3 keeps the outline, the pins, their layers and places, the bump
+arrays and the constraints of release 1.2. Its RTL adds a metal revision
+field and its layout a field of spare cells, so that a functional fix after
+tape-out can change metal only. Every view of the hand-off but the LEF
+abstract changes, and so do these figures.
+
+- ID bits [15:8] read the metal revision, which is 0 in release 1.3, as the
+  bits read before, and goes up by one with each metal-only change
+  (Sheave-REN interface, Register port).
+- The layout holds 160 spare groups of 15 cells, 2,400 cells and 310.3 um2
+  in all, within 15 um of every logic cell outside the fold loop's tiles,
+  and 12 spare clock buffers on the free-running clock trees (Spare cells
+  and metal-only changes, below).
+- The hand-off netlist carries the spares and the revision field's 16 tie
+  cells. The spares' inputs are tied low and their outputs drive nothing.
+- The clock tree is new. The mean insertion delay of ``clk`` at SS is
+  411.8 ps, 0.1 ps less than in release 1.2, and that of ``reg_clk``
+  135.8 ps, 2.8 ps more. The port registers spread further around the mean,
+  and sign-off's port-skew check gives 39.0 ps at SS against its limit of
+  45 ps, in run signoff-14 (Clocks and resets, below).
+- Under the hand-off constraints alone every port still meets timing. The
+  closest is now ``dec_uop[205]``, with +15.1 ps of hold slack at FF, and
+  the closest in setup is ``dec_lane_valid[5]``, with +19.4 ps at SS.
+- Setup slack is +10.5 ps and hold slack +10.9 ps over every mode and
+  corner, in run signoff-14. Standard-cell power at full load is 44.148 mW
+  at TT, against 44.226 mW (``make handoff-power``), and the final layout
+  holds 110,894 cells, 2,412 of them spares, against 108,837 (run
+  signoff-14 and ``make cell-classes``).
 
 What changed in release 1.2
 ---------------------------
@@ -143,9 +177,9 @@ centre and 8 um to either side, put the bump centres at these places.
 
 The requirements allow 3% static drop at 1.25 times full-load power. The
 block's own grid, from these bumps down to the cells, takes the share in the
-power table below: at 1.25 times full load it drops 1.74% on ``VDD`` and
-1.88% on ``VSS``. The drops of the levels add, so the bumps, package and
-supply above the block may take only the rest, 1.26% on ``VDD`` and 1.12%
+power table below: at 1.25 times full load it drops 1.71% on ``VDD`` and
+1.72% on ``VSS``. The drops of the levels add, so the bumps, package and
+supply above the block may take only the rest, 1.29% on ``VDD`` and 1.28%
 on ``VSS`` at the block's bumps. These figures count the SRAM power, which
 rests on the typical-only SRAM models, so they are estimates.
 
@@ -168,26 +202,26 @@ timing models hold its insertion delay.
      - ``reg_clk`` mean
      - ``reg_clk`` latest
    * - SS
-     - 312.0
-     - 411.9
-     - 440.5
-     - 111.2
-     - 133.0
-     - 136.7
+     - 307.1
+     - 411.8
+     - 451.2
+     - 113.3
+     - 135.8
+     - 139.8
    * - TT
-     - 230.0
-     - 300.9
-     - 320.7
-     - 82.6
-     - 98.9
-     - 102.1
+     - 223.9
+     - 299.2
+     - 328.4
+     - 83.9
+     - 100.9
+     - 105.4
    * - FF
-     - 183.3
-     - 237.4
-     - 255.8
-     - 66.4
-     - 79.3
-     - 82.0
+     - 176.4
+     - 234.9
+     - 258.2
+     - 67.2
+     - 80.8
+     - 85.5
 
 The port registers are the flops at the end of a path from an input port or
 at the start of a path to an output port. Their skew is the spread of their
@@ -205,45 +239,46 @@ from.
      - FF
    * - Decode
      - 1,045
-     - 45.7 (25.5)
-     - 31.1 (16.3)
-     - 23.0 (12.4)
+     - 61.4 (38.7)
+     - 41.4 (27.6)
+     - 30.3 (21.6)
    * - Dispatch
      - 1,218
-     - 37.6 (22.3)
-     - 25.6 (17.3)
-     - 20.5 (15.1)
+     - 44.5 (29.4)
+     - 35.5 (21.6)
+     - 30.6 (17.5)
    * - Commit and redirect
      - 260
-     - 36.5 (19.2)
-     - 29.5 (18.6)
-     - 27.1 (18.5)
+     - 52.4 (29.0)
+     - 38.5 (22.3)
+     - 31.1 (18.6)
    * - Register port
      - 78
-     - 6.6 (3.7)
-     - 5.9 (3.2)
-     - 5.0 (2.7)
+     - 7.5 (4.0)
+     - 7.7 (4.5)
+     - 7.6 (4.6)
    * - Scan, chains 0 to 14
      - 30
-     - 33.9 (17.6)
-     - 22.6 (13.0)
-     - 17.9 (12.3)
+     - 50.1 (26.3)
+     - 36.5 (20.7)
+     - 28.7 (16.7)
    * - Scan, chain 15
      - 2
-     - 4.8 (2.7)
-     - 4.4 (2.4)
-     - 3.8 (2.1)
+     - 6.2 (3.2)
+     - 5.6 (3.1)
+     - 4.7 (2.8)
 
-Both tables come from run release-1.2, ``make handoff-compare`` at commit
-a90e735. Its flat session at each corner, one corner a session, reads the
-final layout with that corner's hand-off SPEF and the model constraints, and
-takes each flop's clock arrival with ``get_property PIN arrival_max_rise``
+Both tables come from run release-1.3, ``make handoff-compare``, in its
+release clone at commit 42e55dd, the layout of release commit fab23da. Its
+flat session at each corner, one corner a session, reads the final layout
+with that corner's hand-off SPEF and the model constraints, and takes each
+flop's clock arrival with ``get_property PIN arrival_max_rise``
 (``arrival_min_rise`` for the earliest), derates included. The SRAMs' clock
 pins are left out, and the port registers are found by
 ``find_timing_paths`` from the input ports and to the output ports.
 Sign-off's own port-skew check, which counts its arrivals in its own way,
-gives 22.0 ps at SS for the ``clk`` port registers in the same run, against
-its limit of 45 ps.
+gives 39.0 ps at SS for the ``clk`` port registers in run signoff-14, the
+same layout, against its limit of 45 ps.
 
 Both resets are asynchronous inputs with their own synchronisers. Hold
 ``rst_n`` low for at least 16 ``clk`` cycles and ``reg_rst_n`` for at least 4
@@ -292,24 +327,27 @@ exceptions, case analysis, drivers and loads of the block's constraints.
      - ``reg_clk`` late
      - ``reg_clk`` early
    * - SS
-     - 425.164
-     - 366.801
-     - 156.233
-     - 133.505
+     - 429.367
+     - 366.767
+     - 158.339
+     - 135.449
    * - TT
-     - 309.288
-     - 268.039
-     - 111.747
-     - 95.870
+     - 309.364
+     - 267.444
+     - 118.023
+     - 102.683
    * - FF
-     - 243.359
-     - 211.575
-     - 90.950
-     - 79.532
+     - 242.201
+     - 209.684
+     - 92.427
+     - 80.831
 
-At SS a decode input's 405 ps thus becomes an input delay of 830.164 ps for
-setup and 366.801 ps for hold, and a dispatch output's 450 ps becomes an
-output delay of 83.199 ps for setup and -425.164 ps for hold.
+At SS a decode input's 405 ps thus becomes an input delay of 834.367 ps for
+setup and 366.767 ps for hold, and a dispatch output's 450 ps becomes an
+output delay of 83.233 ps for setup and -429.367 ps for hold. The arrivals
+and delays are those of the files that run release-1.3, ``make handoff``,
+wrote in its release clone at commit 42e55dd, the layout of release commit
+fab23da.
 
 ``make handoff-compare`` reads each file in a session that has neither the
 helper nor any other file, and checks that every port gets the delay that
@@ -321,11 +359,15 @@ difference remains, and the check reports it.
 - The reference register shares the clock tree with the register that
   launches an output, so the block's own constraints give each output check
   a common-path credit that a figure cannot hold. A port's worst slack
-  falls by up to 26.6 ps at SS, 25.3 ps at TT and 22.6 ps at FF without
-  it. Under the hand-off constraints alone every port still meets timing,
-  the closest being ``dec_lane_valid[6]`` with +4.2 ps of setup slack at SS in
-  ``func``. Your capture registers are on the core's tree, so no such
-  credit applies at the core.
+  falls by up to 43.7 ps at SS, 28.5 ps at TT and 22.7 ps at FF without
+  it, in both modes. Under the hand-off constraints alone every port still
+  meets timing. The closest is ``dec_uop[205]``, with +15.1 ps of hold
+  slack at FF in both modes, and the closest in setup is
+  ``dec_lane_valid[5]``, with +19.4 ps at SS in ``func``. Your capture
+  registers are on the core's tree, so no such credit applies at the core.
+
+These figures come from run release-1.3, ``make handoff-compare``, in its
+release clone at commit 42e55dd, the layout of release commit fab23da.
 
 Models against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -350,185 +392,187 @@ from, and the difference is the model's value less the flat one.
      - FF difference
    * - Decode
      - setup
-     - 42.3
-     - 42.3
+     - 28.2
+     - 28.2
      - +0.0
-     - 26.6
-     - 26.6
+     - 4.5
+     - 4.5
      - +0.0
    * - Decode
      - hold
-     - 283.2
-     - 283.2
+     - 313.1
+     - 313.1
      - +0.0
-     - 172.7
-     - 172.7
+     - 182.2
+     - 182.2
      - +0.0
    * - Decode
      - clock to output, late
-     - 654.2
-     - 653.7
+     - 718.4
+     - 717.9
      - +0.5
-     - 373.8
-     - 373.5
+     - 412.2
+     - 411.9
      - +0.3
    * - Decode
      - clock to output, early
-     - 550.8
-     - 550.8
-     - +0.0
-     - 317.4
-     - 317.4
-     - +0.0
+     - 593.2
+     - 593.5
+     - -0.2
+     - 339.7
+     - 339.8
+     - -0.1
    * - Dispatch
      - setup
-     - -117.6
-     - -117.6
+     - -119.7
+     - -119.7
      - +0.0
-     - -84.4
-     - -84.4
+     - -90.9
+     - -90.9
      - +0.0
    * - Dispatch
      - hold
-     - 241.5
-     - 241.5
+     - 268.0
+     - 268.0
      - +0.0
-     - 152.8
-     - 152.8
+     - 167.9
+     - 167.9
      - +0.0
    * - Dispatch
      - clock to output, late
-     - 738.1
-     - 737.4
-     - +0.7
-     - 417.7
-     - 417.4
+     - 745.5
+     - 746.0
+     - -0.5
+     - 411.7
+     - 411.4
      - +0.3
    * - Dispatch
      - clock to output, early
-     - 483.4
-     - 483.9
-     - -0.5
-     - 265.9
-     - 266.1
+     - 471.1
+     - 471.3
      - -0.2
+     - 260.6
+     - 260.6
+     - -0.1
    * - Commit and redirect
      - setup
-     - -50.9
-     - -50.9
+     - -72.8
+     - -72.8
      - +0.0
-     - -46.5
-     - -46.5
+     - -53.1
+     - -53.1
      - +0.0
    * - Commit and redirect
      - hold
-     - 290.1
-     - 290.1
+     - 303.4
+     - 303.4
      - +0.0
-     - 168.1
-     - 168.1
+     - 175.9
+     - 175.9
      - +0.0
    * - Register port
      - setup
-     - 72.9
-     - 72.9
+     - 75.3
+     - 75.3
      - +0.0
-     - 24.1
-     - 24.1
+     - 25.1
+     - 25.1
      - +0.0
    * - Register port
      - hold
-     - 68.5
-     - 68.5
+     - 73.0
+     - 73.0
      - +0.0
-     - 47.4
-     - 47.4
+     - 50.0
+     - 50.0
      - +0.0
    * - Register port
      - clock to output, late
-     - 360.0
-     - 359.8
+     - 367.1
+     - 366.9
      - +0.2
-     - 184.7
-     - 184.6
+     - 189.5
+     - 189.4
      - +0.1
    * - Register port
      - clock to output, early
-     - 253.1
-     - 253.2
+     - 257.1
+     - 257.2
      - +0.0
-     - 136.2
-     - 136.2
-     - +0.0
+     - 137.9
+     - 138.0
+     - -0.1
    * - Scan, chains 0 to 14
      - setup
-     - -97.2
-     - -97.2
+     - -143.0
+     - -143.0
      - +0.0
-     - -87.5
-     - -87.5
+     - -101.0
+     - -101.0
      - +0.0
    * - Scan, chains 0 to 14
      - hold
-     - 269.7
-     - 269.7
+     - 278.4
+     - 278.4
      - +0.0
-     - 165.3
-     - 165.3
+     - 172.7
+     - 172.7
      - +0.0
    * - Scan, chains 0 to 14
      - clock to output, late
-     - 646.4
-     - 645.9
+     - 642.9
+     - 642.4
      - +0.5
-     - 353.5
-     - 353.0
+     - 348.1
+     - 347.6
      - +0.5
    * - Scan, chains 0 to 14
      - clock to output, early
-     - 475.3
-     - 475.4
+     - 473.9
+     - 474.0
      - -0.1
-     - 267.2
-     - 267.2
-     - +0.0
+     - 261.8
+     - 261.9
+     - -0.2
    * - Scan, chain 15
      - setup
-     - 12.3
-     - 12.3
+     - 6.1
+     - 6.1
      - +0.0
-     - -6.0
-     - -6.0
+     - -8.5
+     - -8.5
      - +0.0
    * - Scan, chain 15
      - hold
-     - 49.5
-     - 49.5
+     - 54.4
+     - 54.4
      - +0.0
-     - 42.1
-     - 42.1
+     - 44.3
+     - 44.3
      - +0.0
    * - Scan, chain 15
      - clock to output, late
-     - 408.5
-     - 408.0
+     - 399.8
+     - 399.3
      - +0.5
-     - 204.0
-     - 203.8
+     - 202.2
+     - 202.0
      - +0.2
    * - Scan, chain 15
      - clock to output, early
-     - 337.7
-     - 337.9
+     - 334.2
+     - 334.4
      - -0.2
-     - 174.8
-     - 174.9
+     - 173.8
+     - 174.0
      - -0.1
 
-The table comes from run release-1.2, ``make handoff-compare`` at commit
-a90e735, and is in ``handoff/compare/table_SS.txt`` and ``table_FF.txt``. The
-models follow flat timing to within 0.7 ps, the late clock-to-output arcs
-being the slightly pessimistic ones.
+The table comes from run release-1.3, ``make handoff-compare``, in its
+release clone at commit 42e55dd, the layout of release commit fab23da, and
+is in ``handoff/compare/table_SS.txt`` and ``table_FF.txt``. The models
+follow flat timing to within 0.5 ps. The late clock-to-output arcs are the
+slightly pessimistic ones, but for the dispatch outputs at SS, where the
+model gives 0.5 ps less than flat timing.
 
 Test
 ----
@@ -603,8 +647,11 @@ folder's ``handoff/``, from the final layout. Use ``THREADS=4`` and the
      - ``sheave_ren_SS.spef``, ``sheave_ren_TT.spef``,
        ``sheave_ren_FF.spef``
      - ``make handoff``. The kit has one set of extraction rules, so the
-       three files agree but for 89 of their 7.1 million lines, which
-       differ by under 2%.
+       three files of 6.9 million lines differ only in 19 nets, in 84 lines
+       of the TT file and 226 of the FF file against the SS file. Every net
+       has the same total capacitance in all three, and the same resistance
+       to within 0.01%, but for ``net32500``, which has 5.1% less in the FF
+       file.
    * - Scan-inserted netlist of the final layout
      - ``sheave_ren.v``
      - ``make handoff``, the same netlist as ``final.v``, without fill
@@ -623,8 +670,8 @@ folder's ``handoff/``, from the final layout. Use ``THREADS=4`` and the
    * - Power and IR-drop reports
      - ``power/*_power.txt``, ``power/*_VDD.txt``, ``power/*_VSS.txt``,
        ``power/summary.txt``
-     - ``make handoff-power``, after ``make handoff``, about 21
-       minutes
+     - ``make handoff-power``, after ``make handoff``, about 27
+       minutes in run release-1.3
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
@@ -649,45 +696,249 @@ points above.
      - Drop of ``VDD`` (estimate)
      - Drop of ``VSS`` (estimate)
    * - Idle
-     - 2.716 mW
+     - 2.965 mW
      - 0.000 mW
-     - 2.716 mW
-     - 6.1%
-     - 3.6%
-     - 4.16 mV, 0.59%
-     - 3.85 mV, 0.55%
+     - 2.965 mW
+     - 6.7%
+     - 3.9%
+     - 3.52 mV, 0.50%
+     - 3.73 mV, 0.53%
    * - Four ops a cycle
-     - 25.553 mW
+     - 25.730 mW
      - 32.000 mW
-     - 57.553 mW
-     - 57.8%
-     - 75.5%
-     - 8.46 mV, 1.21%
-     - 8.13 mV, 1.16%
+     - 57.730 mW
+     - 58.3%
+     - 75.8%
+     - 8.47 mV, 1.21%
+     - 7.70 mV, 1.10%
    * - Full load
-     - 44.226 mW
+     - 44.148 mW
      - 32.000 mW
-     - 76.226 mW
+     - 76.148 mW
      - 100%
      - 100%
-     - 9.70 mV, 1.39%
-     - 9.91 mV, 1.42%
+     - 9.59 mV, 1.37%
+     - 9.65 mV, 1.38%
    * - 1.25 times full load, scaled
-     - 55.283 mW
+     - 55.185 mW
      - 40.000 mW
-     - 95.283 mW
+     - 95.185 mW
      -
      -
-     - 12.12 mV, 1.73%
-     - 12.38 mV, 1.77%
+     - 11.99 mV, 1.71%
+     - 12.06 mV, 1.72%
 
-The table comes from run release-1.2, ``make handoff-power``, commit
-a90e735. Figures marked as estimates rest on the typical-only SRAM
-models. The requirements' ratios are those of standard-cell power. The drop
-at 1.25 times full load is the full-load drop times 1.25, since static drop
-is linear in current. These are the project's own figures for the core's
+The table comes from run release-1.3, ``make handoff-power``, in its
+release clone at commit 42e55dd, the layout of release commit fab23da.
+Figures marked as estimates rest on the typical-only SRAM models. The
+requirements' ratios are those of standard-cell power. The drop at 1.25
+times full load is the full-load drop times 1.25, since static drop is
+linear in current. These are the project's own figures for the core's
 budgets. Sign-off computes its own power and drop, and those judge the
 limits.
+
+The spares themselves draw little. By run release-1.3,
+``make power-classes``, in the same clone, the 2,400 cells of the spare
+groups draw under 0.001 mW at every load, and the 12 spare clock buffers
+0.021 mW, since their inputs switch with the clock.
+
+Spare cells and metal-only changes
+----------------------------------
+
+From release 1.3 the layout holds spare cells and a metal revision field, so
+that a fix after tape-out can keep the base layers and change metal only.
+This section gives what the field holds, how a change uses it and what the
+change must pass. The Sheave-REN specification (Spare cells and the revision
+field) gives the reasons for each choice.
+
+Spare groups
+~~~~~~~~~~~~
+
+A group holds 15 cells of the R flavour in three rows 2.48 um wide,
+1.94 um2 in all: an INVx1, INVx2, BUFx2, BUFx4, NAND2x1, NOR2x1, AND2x2,
+OR2x2, XOR2x1, XNOR2x1, AOI22x1 and OAI22x1, an ICGx1 clock gate, an SDFHx1
+scan flop and the group's TIELOx1. The cells of group ``NNN`` are named
+``spare_NNN_TYPE``, for example ``spare_042_nand2``. Every input of the
+other 14 cells is on the net ``spare_NNN_low`` that the group's tie cell
+drives, the flop's ``CLK``, ``D``, ``SI`` and ``SE`` and the clock gate's
+``CLK``, ``ENA`` and ``SE`` included, and every output is open. The groups
+are FIXED and dont_touch.
+
+The layout of run signoff-14 holds 160 groups, 2,400 cells and 310.3 um2. 132 groups put
+every logic cell within reach, and 28 more stand beside the register block,
+the checkpoint and in-flight control and the output stage, which have them
+within 0.85 of the reach. No group stands on a gcell that overflowed in
+release 1.2's global route. The table counts them by region in run
+signoff-14 (``make spare-report``). A group or buffer counts in the first
+box that holds it, so the boxes of the west snapshot column and of the
+history macros come before the logic regions around them. The south region
+is the strip of about 2 um along the south edge, below the snapshot columns.
+
+.. list-table:: Spares by region
+   :header-rows: 1
+
+   * - Region
+     - Logic cells, exempt cells aside
+     - Groups
+     - Spare cells
+     - Spare clock buffers on ``clk``
+     - Spare clock buffers on ``reg_clk``
+   * - West snapshot column
+     - 2,035
+     - 7
+     - 105
+     - 0
+     - 0
+   * - History macros
+     - 606
+     - 3
+     - 45
+     - 2
+     - 0
+   * - North
+     - 11,660
+     - 28
+     - 420
+     - 0
+     - 0
+   * - South
+     - 312
+     - 8
+     - 120
+     - 2
+     - 0
+   * - West
+     - 21,967
+     - 27
+     - 405
+     - 2
+     - 0
+   * - East
+     - 23,041
+     - 34
+     - 510
+     - 2
+     - 0
+   * - Middle
+     - 35,552
+     - 53
+     - 795
+     - 2
+     - 2
+   * - All
+     - 95,173
+     - 160
+     - 2,400
+     - 10
+     - 2
+
+Reach and its cost
+~~~~~~~~~~~~~~~~~~
+
+Every logic cell but the exempt ones has a spare of each type within 15 um,
+as a Manhattan distance between cell centres, for each leg of the wire that
+the change adds. In run signoff-14 the farthest logic cell is 14.1 um from
+its nearest spare. The fold-loop cells, and every cell in a 5 um tile where
+they are at least half of the cells, are exempt: 92 tiles and about 12,000
+cells when the groups are placed, which the spare report names. No path
+there has the slack for a spare, so a fix there must resize or reuse cells
+in place.
+
+The reach costs more in the gate than in the wire. On the final layout of
+run release-1.2 at SS (``make wire-delay``), the wire costs 0.05 to 0.1 ps
+per um, and each um of reach adds about 2 ps, nearly all of it in the gate
+driving the wire. The table gives the delay that a spare gate with r um of
+wire in and r um of wire out adds to a path at r = 15 um, before the 5% late
+derate. At r = 10 um the same gates add 31.5 to 44.2 ps.
+
+.. list-table:: Delay of a spare gate at r = 15 um, SS
+   :header-rows: 1
+
+   * - Cell
+     - Added delay
+   * - INVx1
+     - 42.3 ps
+   * - NAND2x1
+     - 48.9 ps
+   * - AOI22x1
+     - 48.9 ps
+   * - BUFx2
+     - 49.4 ps
+   * - AND2x2
+     - 51.8 ps
+
+Spare clock buffers
+~~~~~~~~~~~~~~~~~~~
+
+Twelve BUFx4 spare clock buffers hang on the free-running trees, each with
+its input on a tree net and its output open. ``spare_clock_clk_00`` to
+``spare_clock_clk_09`` stand on nets of the ``clk`` tree ahead of every
+clock gate, two for each of the five logic regions, and
+``spare_clock_reg_clk_00`` and ``spare_clock_reg_clk_01`` on the ``reg_clk``
+tree beside the register port. The spare report gives each group's distance
+to the nearest buffer of each clock and to the nearest gated clock net.
+
+Revision field
+~~~~~~~~~~~~~~
+
+ID bits [15:8] read the metal revision. For each bit ``i`` a TIEHIx1
+``u_regport.u_block.u_revision.g_bit[i].u_high`` and a TIELOx1
+``u_regport.u_block.u_revision.g_bit[i].u_low`` stand side by side, within
+about 1.3 um of the gates that read the bit, fixed and dont_touch. The bit's
+net ``u_regport.u_block.revision[i]`` is on the cell that the parameter
+``REVISION`` of ``rtl/ren_revision.sv`` names, which in release 1.3 is
+``u_low`` for every bit. The other cell drives a net of its own that
+nothing reads.
+
+To flip a bit, move its net from ``u_low`` to ``u_high``, or back, in metal.
+Since the pair stands side by side, that is a via and a short jog on M1 and
+M2. Set ``REVISION`` to the new value and synthesize. That netlist differs
+from release 1.3's only in the output nets of the flipped bits' tie cells
+(``make revision-compare``), and sign-off's ``equiv`` compares the changed
+layout with it. The locked bench of release 1.3 expects revision 0, so the
+first metal-only change lifts the lock on the bench and its model, makes the
+bench take the expected revision from ``REVISION``, and sets the lock again
+at its release (Sheave-REN design review, H3).
+
+Using a spare
+~~~~~~~~~~~~~
+
+To use a spare gate, cut its inputs from the group's net ``spare_NNN_low``
+and wire them to their new drivers. Its output then drives the new loads.
+
+A spare flop must take the clock of the unit whose state it joins, which is
+gated for most units. Take it from the nearest net of that unit's gated
+sub-tree. The spare report gives each group's nearest gated clock net and
+its distance, but that net may belong to another unit. Where none of the
+unit's nets is within reach, or the flop needs a clock of its own, feed the
+group's clock gate from the nearest spare clock buffer of the clock, take
+the gate's ``SE`` from the scan-enable tree as the block's other clock gates
+do, and clock the flop from the gate. A flop of the ``reg_clk`` domain takes
+one of the two ``reg_clk`` spare buffers. Do not take the nearest clock-tree
+leaf by distance alone, since near the register port it may carry ``clk``
+rather than ``reg_clk`` (Sheave-REN design review, H4).
+
+To put the flop on a scan chain, cut its ``SI`` and ``SE`` from the tie net,
+take ``SI`` from the ``QN`` of a neighbouring flop of the chain and ``SE``
+from the scan-enable tree, and move the ``SI`` of the flop that followed the
+neighbour onto the spare's ``QN``. The chain grows by one flop and the
+inversion of every later flop changes, so the change comes with a new chain
+list. A flop left off the chains is listed as unscanned.
+
+Checks of a change
+~~~~~~~~~~~~~~~~~~
+
+A metal-only change must pass these checks on its own layout.
+
+- Sign-off's ``frozen`` check, with ``start`` the final DEF of release 1.3 and
+  ``keep = ["logic", "pins", "outline"]``, so that the base layers, pins and
+  outline are those of release 1.3.
+- ``equiv`` against the netlist synthesized from the changed RTL, and
+  ``rtl`` and ``structure``.
+- The whole sign-off run.
+- The spare report on the changed layout. It reports every spare that the
+  change used as changed, so the change lists them.
+- The own check ``scan_shift``.
 
 Known weaknesses
 ----------------
@@ -699,7 +950,8 @@ Known weaknesses
   out, a reach measured on this RTL rather than derived from the
   specification. Lone commits reach the clock gates of 22 of the 24 groups
   of 16 registers, every group up to p351.
-- Seven mutants survive sign-off's mutant check. Three hold a free-list
+- Seven mutants survive sign-off's mutant check in run signoff-14, the
+  same seven as in release 1.2. Three hold a free-list
   group's clock gate open, which only the project's check ``gate_idle``
   shows, by the gated clocks that pulse while the block is idle. Two change
   BIST-only state that no port shows, one removes a synchroniser reset that

@@ -623,13 +623,35 @@ decided something follows the table.
    * - trial-spare-e
      - a71db38
      - 8
-     - final, spare field E (groups left out of the tree build)
-     - +3.5
+     - global route, spare field E (groups left out of the tree build)
+     - -4.5
+     - not read
+     - +0.7
+     - 288
+     - not routed
+     - 98,993
+     - 139.9 x 209.8
+   * - signoff-14
+     - 42e55dd
+     - 8
+     - whole sign-off with --record, PASS, layout of a71db38
+     - +10.5
      - 0
      - +10.9
      - 288
      - 0
-     - 98,993
+     - 110,894
+     - 139.9 x 209.8
+   * - release-1.3
+     - fab23da
+     - 8
+     - clean rebuild, release sign-off, PASS
+     - +10.5
+     - 0
+     - +10.9
+     - 288
+     - 0
+     - 110,894
      - 139.9 x 209.8
 
 Records
@@ -648,7 +670,7 @@ Records
   traffic, and the bench runs that now check it.
 - Closure: the register bridge's gate enables and the port budgets in both
   modes, which took the block from SIGNOFF OPEN to SIGNOFF PASS.
-- Releases: the release runs of releases 1.0, 1.0.1, 1.1 and 1.2 from clean
+- Releases: the release runs of releases 1.0, 1.0.1, 1.1, 1.2 and 1.3 from clean
   clones, their sign-off verdicts and times, the hand-off views and
   constraints, and the power and IR reports.
 - Power and cell recovery: cells and standard-cell power by class on the

@@ -1,6 +1,146 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 adds the metal revision field in ID and the spare field to
+release 1.2's design at the same outline, pins, constraints and locked bench
+and model (Sheave-REN design review, H1 to H7; run record Spare field). Its
+layout is that of commit a71db38. The whole run signoff-14 on commit 42e55dd,
+the same layout, passed with ``--record``, 29 checks, ``lock`` among them,
+and wrote ``runs/signoff.csv``, which the release commit b806107 holds.
+
+The release was built from a clean clone of commit 42e55dd, beside the
+specification's locked folder as in CI's checkout, with an empty build
+folder and an empty home directory, at eight threads. The hand-off targets
+ran in that clone beside run signoff-14. The clone then moved to b806107,
+which adds only the record, the run record and documents, and ``make final
+gds`` rebuilt nothing. The sign-off command ran at ``-j 4``. While it ran,
+run signoff-14's own checks showed that the clock-slew check stopped at the
+spare clock buffers' open outputs, and before the release run's own checks
+began the clone moved to fab23da, the release commit, which changes only
+that check. Every input that sign-off lists in its report has the same
+content at both commits.
+
+Run
+~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time
+   * - ``make final gds`` at 42e55dd
+     - final layout, byte for byte that of the build of commit a71db38 in
+       the working folder that run signoff-14 signed off
+     - 5 min 25 s
+   * - ``make handoff`` at 42e55dd
+     - every view, and the constraints of both modes at three corners
+     - 39 s
+   * - ``make handoff-compare`` at 42e55dd
+     - models and flat timing compared at SS and FF, every hand-off port
+       delay equal to the project's, and the bad case failed
+     - 40 s
+   * - ``make handoff-power`` at 42e55dd
+     - 2.965, 25.730 and 44.148 mW of standard-cell power at idle, four ops
+       and full load, and 1.71% and 1.72% of drop at 1.25 times full load
+     - 27 min 9 s
+   * - ``make cell-classes`` and ``make power-classes`` at 42e55dd
+     - 110,894 cells, and a clock-tree class of 9.229 mW at full load
+     - 31 s and 5 min 44 s
+   * - ``make signoff SIGNOFF_FLAGS=--release``, from b806107, own checks
+       at fab23da
+     - SIGNOFF PASS, 30 passed, ``lock`` and ``record`` among them, and the
+       own checks 8 of 8
+     - 81 min 14 s, 68 min 42 s of it the sign-off command
+
+The record check found all 19 figures equal to those that run signoff-14
+wrote on the same layout. The ``lock`` check compared the locked bench,
+model and limits with the specification's locked folder beside the clone
+and found none of its 9 files missing or changed. The timing audit of
+``func`` at SS ended at 4,149 s.
+
+Own checks of the release run::
+
+    CHECK power_ratio PASS idle=6.8%,half=58.4%
+    CHECK utilization PASS 56.44%, freeze 56.0%
+    CHECK slvt_share PASS 20.39%
+    CHECK clock_slew PASS 67.6ps
+    CHECK scan_shift PASS 16/16
+    CHECK reset_x PASS 0/236
+    CHECK gate_idle PASS 0/103 gated clocks pulsed in 3179 idle cycles
+    CHECK spare_report PASS final: 160 groups, farthest 14.1 of 15 um (inverter_1), 0 changes, 8/8 revision pairs
+
+The layout files have these SHA-256 hashes, the same as the working
+folder's build that run signoff-14 signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - SHA-256
+   * - ``final.def``
+     - ``553a933ab49ad57b24218e0b8aa32c2cc23e49c16993429d2a7fc43fce260606``
+   * - ``final.odb``
+     - ``731372bdfe90d10192d4864cc5d3bf7fca82ee9166e8815b658134700053ffa6``
+   * - ``final.v``
+     - ``d5a18b63e8371f24b4c558efb549f7b0b0793be9e49336cfe481995b3a592c3b``
+   * - ``final.gds``
+     - ``ec505cb290fd7a50f5297a0b4e913be1b3b0f8b32bb41fc873c280c10ffe4046``
+
+Report lines of the release run::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  equiv        6 of 6 items passed, 270 s
+    PASS  rtl          7 of 7 items passed, 2120 s
+    PASS  clocks       16 of 16 items passed, 4147 s
+    PASS  sdc          23 of 23 items passed, 4149 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS sheave_ren: 30 passed; not applicable: frozen, antenna, levels, faults
+
+.. list-table:: Figures against release 1.2
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - Setup slack
+     - +7.0 ps
+     - +10.5 ps
+   * - Hold slack
+     - +11.4 ps
+     - +10.9 ps
+   * - Worst clock-pin slew at SS (own check)
+     - 69.4 ps
+     - 67.6 ps
+   * - Clock-pin slew at TT
+     - 39.0 ps
+     - 40.5 ps
+   * - Port-register skew at SS
+     - 22.0 ps
+     - 39.0 ps
+   * - Static drop at full load, VDD and VSS
+     - 1.31%, 1.36%
+     - 1.30%, 1.32%
+   * - Sign-off's power at full load
+     - 76.7 mW
+     - 76.7 mW
+   * - Cells in the final layout
+     - 108,837
+     - 110,894, 2,412 of them spares
+   * - Idle and four ops over full load
+     - 6.2%, 57.9%
+     - 6.8%, 58.4%
+
+Unchecked
+~~~~~~~~~
+
+Equivalence with the RTL proves 34,008 of 35,344 compare points, and the
+other 1,336 rest on 20,000 random cycles. The DRC deck ran on 66 of the
+die's 330 windows. No metal-only change was tried on the layout.
+
 Release 1.2
 -----------
 

@@ -172,7 +172,7 @@ commit a71db38 and eight threads. Its whole sign-off run is signoff-14
      - 108,482
    * - Hold buffers
      - 7,000
-     - 5,357
+     - 5,354
    * - Spare groups, cells, clock buffers
      - none
      - 160, 2,400, 12
