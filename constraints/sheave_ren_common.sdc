@@ -42,8 +42,11 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 
 # Reset inputs
-# Both resets are asserted asynchronously and released through ren_reset_sync, so they have no
-# budget against a clock edge. Each is bounded like a crossing and has no hold check.
+# Both resets may fall at any time. rst_n enters the core through a two-flop synchroniser, and
+# between edges it reaches only the dec_ready and dsp_valid gates and one register-port flop,
+# reg_ack. reg_rst_n reaches between edges only register-port flops that it clears. No path
+# from either port needs a budget against a clock edge, so each is bounded like a crossing and
+# has no hold check.
 set_input_delay 0 -clock clk [get_ports rst_n]
 set_input_delay 0 -clock reg_clk [get_ports reg_rst_n]
 set_max_delay 900 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]

@@ -212,7 +212,7 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     for {set position 0} {$position < [llength $order]} {incr position} {
         set inst [lindex $order $position]
         set unit_flops($inst) [list $inst]
-        if {[regexp {^(.*_sync)\.first_stage(.*)$} [$inst getName] -> prefix suffix]} {
+        if {[regexp {^(.*)\.first_stage(.*)$} [$inst getName] -> prefix suffix]} {
             incr position
             set second [lindex $order $position]
             if {$second ne [$block findInst $prefix.second_stage$suffix]} { error "[$inst getName] does not shift into its second stage" }

@@ -52,7 +52,7 @@ set moved 0
 for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     set order [lindex $chains $chain]
     foreach first $order {
-        if {![regexp {^(.*_sync)\.first_stage(.*)$} [$first getName] -> prefix suffix]} continue
+        if {![regexp {^(.*)\.first_stage(.*)$} [$first getName] -> prefix suffix]} continue
         set second [$block findInst $prefix.second_stage$suffix]
         set position [lsearch -exact $order $second]
         if {$position >= 0} {

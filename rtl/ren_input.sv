@@ -23,7 +23,10 @@ module ren_input #(
   output logic                 input_valid,
   output logic [LANES-1:0]     input_lane_valid,
   output logic [64*LANES-1:0]  input_uop,
-  output logic                 input_occupied
+  output logic                 input_occupied,
+
+  // stall event
+  output logic                 decode_stall
 );
 
   logic                 accept;
@@ -68,6 +71,9 @@ module ren_input #(
   assign dec_ready = ready_state & port_reset_n;
 
   assign input_occupied = input_valid | skid_valid;
+
+  // Count a stall from the flop, not from dec_ready, which port_reset_n drops between edges
+  assign decode_stall = dec_valid & !ready_state;
 
   // Load the lane payloads of valid lanes only
   assign head_lane_load = ({LANES{head_from_skid}} & skid_lane_valid) | ({LANES{head_from_port}} & accept_lane);

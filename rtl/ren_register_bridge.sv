@@ -37,6 +37,7 @@ module ren_register_bridge (
   logic        start;
   logic        finish;
   logic        ack_drop;
+  logic        response_load;
   logic        held_write;
   logic [9:0]  held_address;
   logic [31:0] held_wdata;
@@ -54,9 +55,8 @@ module ren_register_bridge (
   assign register_active = register_reset_n & !scan_mode;
   assign core_active = core_reset_n & !scan_mode;
 
-  // Track the core reset in the register domain, asserted at once. An
-  // acknowledge still crossing when rst_n falls is then not taken, and the
-  // core performs the access again after its reset.
+  // Track the core reset in the register domain, asserted at once
+  // core_running falls between edges so that no acknowledge rises once rst_n is low.
   ren_reset_sync u_core_reset_sync (
     .clk         (reg_clk),
     .reset_n_in  (rst_n),
@@ -80,8 +80,12 @@ module ren_register_bridge (
   );
 
   // Decide the register-side steps
-  assign start = register_active & reg_req & !reg_ack & !request & !acknowledge_seen;
-  assign finish = register_active & core_running & request & acknowledge_seen;
+  // Only finish takes a reset that falls between edges, and only reg_ack takes finish. The
+  // request falls and the response loads on reg_clk flops alone, so an access that a core reset
+  // leaves unacknowledged starts again once the acknowledge has dropped.
+  assign start = reg_req & !reg_ack & !request & !acknowledge_seen;
+  assign response_load = request & acknowledge_seen;
+  assign finish = register_active & core_running & response_load;
   assign ack_drop = reg_ack & !reg_req;
 
   // Advance the register-side handshake
@@ -92,7 +96,7 @@ module ren_register_bridge (
     end else begin
       if (start) begin
         request <= 1'b1;
-      end else if (finish) begin
+      end else if (response_load) begin
         request <= 1'b0;
       end
       if (finish) begin
@@ -117,7 +121,7 @@ module ren_register_bridge (
     if (!register_reset_n) begin
       reg_rdata <= 32'd0;
       reg_err <= 1'b0;
-    end else if (finish) begin
+    end else if (response_load) begin
       reg_rdata <= held_rdata;
       reg_err <= held_error;
     end

@@ -1,6 +1,8 @@
 // Reset synchroniser
 
-module ren_reset_sync (
+module ren_reset_sync #(
+  parameter bit ASYNC_ASSERT = 1'b1
+) (
   input  logic clk,
   input  logic reset_n_in,
   input  logic scan_mode,
@@ -11,15 +13,29 @@ module ren_reset_sync (
   logic second_stage;
   logic scan_mode_n;
 
-  // Assert at once, release after two edges
-  always_ff @(posedge clk or negedge reset_n_in) begin
-    if (!reset_n_in) begin
-      first_stage <= 1'b0;
-      second_stage <= 1'b0;
-    end else begin
-      first_stage <= 1'b1;
+  if (ASYNC_ASSERT) begin : g_async_assert
+
+    // Assert at once, release after two edges
+    always_ff @(posedge clk or negedge reset_n_in) begin
+      if (!reset_n_in) begin
+        first_stage <= 1'b0;
+        second_stage <= 1'b0;
+      end else begin
+        first_stage <= 1'b1;
+        second_stage <= first_stage;
+      end
+    end
+
+  end else begin : g_sync_assert
+
+    // Assert and release after two edges
+    // The output then changes only at an edge of clk, so every flop that it resets enters and
+    // leaves reset at the same edge.
+    always_ff @(posedge clk) begin
+      first_stage <= reset_n_in;
       second_stage <= first_stage;
     end
+
   end
 
   // Pass the port reset straight through in scan so the tester controls it

@@ -67,6 +67,7 @@ module sheave_ren #(
   logic [LANES-1:0]          input_lane_valid;
   logic [64*LANES-1:0]       input_uop;
   logic                      input_occupied;
+  logic                      decode_stall;
   logic                      depend_ready;
 
   logic                      ren_fire;
@@ -142,7 +143,11 @@ module sheave_ren #(
   logic [16+LANES-1:0]       bist_fail;
 
   // Reset synchronisers
-  ren_reset_sync u_core_reset (
+  // The core reset is sampled on clk, assertion and release alike, so that no core flop sees a
+  // reset that changes between edges.
+  ren_reset_sync #(
+    .ASYNC_ASSERT (1'b0)
+  ) u_core_reset (
     .clk         (clk),
     .reset_n_in  (rst_n),
     .scan_mode   (scan_mode),
@@ -182,7 +187,8 @@ module sheave_ren #(
     .input_valid      (input_valid),
     .input_lane_valid (input_lane_valid),
     .input_uop        (input_uop),
-    .input_occupied   (input_occupied)
+    .input_occupied   (input_occupied),
+    .decode_stall     (decode_stall)
   );
 
   // Dependency stage
@@ -414,7 +420,7 @@ module sheave_ren #(
     .event_group      (ren_fire),
     .event_sync_count (event_sync_count),
     .event_recovery   (event_recovery),
-    .event_stall      (dec_valid & !dec_ready),
+    .event_stall      (decode_stall),
     .map_flat         (map_flat),
     .retire_flat      (retire_flat),
     .debug_read_valid (debug_read_valid),

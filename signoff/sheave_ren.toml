@@ -38,7 +38,7 @@ scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 to = ["u_core_reset.*", "u_port_reset.*", "u_register_reset.*", "u_regport.u_bridge.u_core_reset_sync.*"]
 modes = ["func"]
-reason = "both resets are asynchronous inputs, released through their own reset synchronisers"
+reason = "both resets are asynchronous inputs; u_core_reset samples rst_n on clk, and the other three clear at once and release through two flops"
 
 # Register-port handshake, synchronised both ways
 [[crossing]]
@@ -55,7 +55,7 @@ reason = "the command is held from the request until the acknowledge, and the co
 [[crossing]]
 scheme = "qualified"
 from = ["u_regport.u_bridge.held_rdata", "u_regport.u_bridge.held_error"]
-reason = "the response is held with the acknowledge, and the register side takes it on the synchronised acknowledge while the core is out of reset"
+reason = "the response is held while the acknowledge is up, and the register side loads it only while its request and the synchronised acknowledge are high and reg_ack is low"
 
 # Scan, stitched after placement
 [[inserted]]
