@@ -315,7 +315,7 @@ port-skew-case:
 
 # The project's own checks, each ending in a CHECK line
 OWN := build/own
-OWN_CHECKS := power_ratio utilization slvt_share clock_slew scan_shift reset_x gate_idle spare_report
+OWN_CHECKS := power_ratio utilization slvt_share clock_slew scan_shift reset_x gate_idle spare_report reset_reach
 OWN_OPENROAD := openroad -no_init -no_splash -threads 1 -exit
 OWN_SIMULATOR := tools/own_sim.sh
 OWN_CELLS := $(OWN)/cells/kit_cells.v
@@ -375,6 +375,24 @@ GATE_IDLE_ARGS = --design design.json --monitor tb/sheave_ren_gate_monitor.sv --
 own-gate_idle: $(OWN_CELLS)
 	@scripts/run_check.sh gate_idle $(OWN)/logs/gate_idle.log python3 scripts/gate_idle.py $(GATE_IDLE_ARGS) --work $(OWN)/gate_idle
 
+# reg_ack alone samples the core reset's assertion, so that no acknowledge rises once the core is in reset,
+# and one flop cannot split its own decision.
+RESET_SAMPLERS := u_regport.u_bridge.reg_ack
+RESET_REACH = python3 scripts/reset_reach.py --platform $(PLATFORM_DIR) --constant scan_mode=0 --constant scan_en=0
+RESET_REACH_DESIGN = $(RESET_REACH) $(addprefix --macro-liberty ,$(MACRO_LIBS)) --reset rst_n --reset reg_rst_n \
+  $(addprefix --sampler ,$(RESET_SAMPLERS))
+
+own-reset_reach: $(MACRO_LIBS)
+	@scripts/run_check.sh reset_reach $(OWN)/logs/reset_reach.log $(RESET_REACH_DESIGN) --netlist $(RUN)/final.v \
+	  --report $(OWN)/reset_reach.txt
+
+# Flops that a reset's assertion reaches at once and does not clear, in the netlist of one stage
+RESET_REACH_STAGE ?= synth
+.PHONY: reset-reach
+reset-reach: $(MACRO_LIBS)
+	@scripts/run_check.sh reset_reach $(RUN)/logs/reset_reach_$(RESET_REACH_STAGE).log $(RESET_REACH_DESIGN) \
+	  --netlist $(RUN)/$(RESET_REACH_STAGE).v --report $(RUN)/reports/reset_reach_$(RESET_REACH_STAGE).txt
+
 # Each own check must fail its bad case in tests/cases, for the right reason
 own-cases:
 	@failed=0; for check in $(OWN_CHECKS) ir_report cell_classes; do $(MAKE) --no-print-directory case-$$check || failed=$$((failed + 1)); done; \
@@ -406,6 +424,15 @@ case-reset_x: $(OWN_CELLS)
 	@scripts/run_case.sh reset_x $(OWN)/cases/reset_x.log "unknown after both resets acted" \
 	  python3 scripts/reset_x.py --netlist tests/cases/reset_x_unreset_error.sv --cells $(OWN_CELLS) \
 	  --simulator $(OWN_SIMULATOR) --work $(OWN)/cases/reset_x
+
+# The check must fail a synchroniser whose output enables two unreset flops, and a sampler entry that no reset reaches
+case-reset_reach:
+	@failed=0; \
+	scripts/run_case.sh reset_reach $(OWN)/cases/reset_reach_split.log "- rst_n reaches 2 uncleared flops in 1 register and 0 macro pins$$" \
+	  $(RESET_REACH) --netlist tests/cases/reset_reach_split.v --reset rst_n || failed=$$((failed + 1)); \
+	scripts/run_case.sh reset_reach $(OWN)/cases/reset_reach_stale.log "- allowed sampler u_bridge\.reg_ack is not reached by any reset$$" \
+	  $(RESET_REACH) --netlist tests/cases/reset_reach_stale.v --reset rst_n --sampler u_bridge.reg_ack || failed=$$((failed + 1)); \
+	[ $$failed -eq 0 ]
 
 # Each of sign-off's surviving mutants 1, 95 and 99 holds one free-list group's clock open, and with it the free count's
 GATE_IDLE_MUTANTS := 1:17 95:6 99:23
