@@ -315,7 +315,7 @@ port-skew-case:
 
 # The project's own checks, each ending in a CHECK line
 OWN := build/own
-OWN_CHECKS := power_ratio utilization slvt_share clock_slew scan_shift reset_x gate_idle spare_report reset_reach
+OWN_CHECKS := power_ratio utilization slvt_share clock_slew scan_shift reset_x gate_idle spare_report register_access reset_reach
 OWN_OPENROAD := openroad -no_init -no_splash -threads 1 -exit
 OWN_SIMULATOR := tools/own_sim.sh
 OWN_CELLS := $(OWN)/cells/kit_cells.v
@@ -393,6 +393,13 @@ reset-reach: $(MACRO_LIBS)
 	@scripts/run_check.sh reset_reach $(RUN)/logs/reset_reach_$(RESET_REACH_STAGE).log $(RESET_REACH_DESIGN) \
 	  --netlist $(RUN)/$(RESET_REACH_STAGE).v --report $(RUN)/reports/reset_reach_$(RESET_REACH_STAGE).txt
 
+# Register-port access length in reg_clk cycles on the RTL, each seed with another reg_clk phase
+REGISTER_ACCESS_LIMIT ?= 8
+REGISTER_ACCESS_ARGS = --cells $(OWN_CELLS) --simulator $(OWN_SIMULATOR) --seeds 16 --accesses 500 --jobs 2
+own-register_access register-access: $(OWN_CELLS)
+	@scripts/run_check.sh register_access $(OWN)/logs/register_access.log python3 scripts/register_access.py \
+	  $(REGISTER_ACCESS_ARGS) --root . --limit $(REGISTER_ACCESS_LIMIT) --work $(OWN)/register_access
+
 # Each own check must fail its bad case in tests/cases, for the right reason
 own-cases:
 	@failed=0; for check in $(OWN_CHECKS) ir_report cell_classes; do $(MAKE) --no-print-directory case-$$check || failed=$$((failed + 1)); done; \
@@ -433,6 +440,11 @@ case-reset_reach:
 	scripts/run_case.sh reset_reach $(OWN)/cases/reset_reach_stale.log "- allowed sampler u_bridge\.reg_ack is not reached by any reset$$" \
 	  $(RESET_REACH) --netlist tests/cases/reset_reach_stale.v --reset rst_n --sampler u_bridge.reg_ack || failed=$$((failed + 1)); \
 	[ $$failed -eq 0 ]
+
+# Every access takes at least four reg_clk cycles, so a limit of three must fail
+case-register_access: $(OWN_CELLS)
+	@scripts/run_case.sh register_access $(OWN)/cases/register_access.log "over 3 reg_clk cycles" \
+	  python3 scripts/register_access.py $(REGISTER_ACCESS_ARGS) --root . --limit 3 --work $(OWN)/cases/register_access
 
 # Each of sign-off's surviving mutants 1, 95 and 99 holds one free-list group's clock open, and with it the free count's
 GATE_IDLE_MUTANTS := 1:17 95:6 99:23
