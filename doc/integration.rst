@@ -592,8 +592,8 @@ test).
 
 Memory BIST runs in functional mode. You start it by writing 1 to
 CONTROL[1] over the register port. ``dec_ready`` then falls, the groups in
-flight must commit, and March C- runs on every macro for about 700 cycles.
-You read the result in STATUS and BIST_FAIL (Sheave-REN interface, Memory
+flight must commit, and March C- runs on every macro (Sheave-REN interface,
+Memory BIST gives its length). You read the result in STATUS and BIST_FAIL (Sheave-REN interface, Memory
 BIST and Register port).
 
 What the core must provide

@@ -34,8 +34,9 @@ Clocks and resets
      - Register-port clock, 200 MHz, asynchronous to ``clk``.
    * - ``reg_rst_n``
      - register port
-     - Register-port reset, active low, asserted asynchronously, released
-       through a reset synchroniser.
+     - Register-port reset, active low, asynchronous to ``reg_clk``. The
+       unit clears the register-port flops at the first ``reg_clk`` edge
+       and synchronises the release.
 
 Ports
 -----
@@ -279,7 +280,8 @@ Decode link
 A group is accepted at a rising edge of ``clk`` where ``dec_valid`` and
 ``dec_ready`` are both high. ``dec_lane_valid`` selects its lanes. A group
 with no lane valid is accepted and dropped. Decode holds the offered group
-stable until it is accepted.
+stable until it is accepted, except that after a redirect it may withdraw or
+replace a group that has not been accepted.
 
 ``dec_ready`` is low during reset and for exactly as long as one of the
 following holds: the input buffer is full, a redirect or flush is being
@@ -293,7 +295,8 @@ Dispatch link and credits
 ``dsp_valid`` shows one renamed group for one cycle. Dispatch has a buffer of
 eight groups. The unit starts with eight credits after reset, spends one for
 every cycle with ``dsp_valid`` high, and gets one back for every cycle with
-``dsp_credit`` high. It never drives ``dsp_valid`` without a credit.
+``dsp_credit`` high. It never drives ``dsp_valid`` without a credit. A group that waits for a
+credit may already be renamed, and it then counts as in flight.
 ``dsp_credit`` is registered at the port, so a credit returned in cycle ``t``
 can be spent from cycle ``t + 2``.
 Dispatch returns one credit for every group it takes off the link, including
@@ -372,7 +375,8 @@ that the cancelled ops took becomes free. The next group renamed takes tag
 ``rdr_valid`` with ``rdr_flush`` high cancels every group in flight. The
 speculative map is restored from the retirement map, and every register that
 an uncommitted op took becomes free. ``rdr_group`` and ``rdr_lane`` are then
-ignored. Tags continue from the tag that the next group would have taken.
+ignored. Tags continue after the last group renamed, so the groups that a
+flush discards before they are shown leave their tags unused.
 
 The rules where a redirect meets other traffic are these:
 
@@ -383,7 +387,8 @@ The rules where a redirect meets other traffic are these:
   Dispatch discards it and returns its credit. No cancelled group is shown
   in any later cycle.
 - ``dec_ready`` is low from the cycle after ``rdr_valid`` until recovery
-  ends, at most 8 cycles after the cycle of ``rdr_valid``. Decode offers the
+  ends, and high again by the eighth cycle after the cycle of ``rdr_valid``
+  unless another condition of the Decode link holds it. Decode offers the
   correct path once ``dec_ready`` is high again.
 - A redirect may arrive in any cycle, also while an earlier one is being
   recovered. It then names an op older than the earlier one, or is a flush,
@@ -412,9 +417,10 @@ The port is synchronous to ``reg_clk`` and uses a four-phase handshake.
 4. The unit drops ``reg_ack``. You raise the next ``reg_req`` only after you
    have seen ``reg_ack`` low.
 
-Every register lies in the core domain. An access crosses to it through
-synchronisers, so it takes about ten ``reg_clk`` cycles. The port never
-acknowledges while the core domain is in reset.
+Every register lies in the core domain, and an access crosses to it through
+synchronisers. ``reg_ack`` rises at most eight ``reg_clk`` cycles after
+``reg_req`` while both domains are out of reset. The port never acknowledges
+while the core domain is in reset.
 
 .. list-table:: Registers (word addresses; bits not listed read 0)
    :header-rows: 1
@@ -431,8 +437,8 @@ acknowledges while the core domain is in reset.
    * - 0x001
      - GROUP_LIMIT
      - read/write
-     - [5:0] in-flight group limit, reset 32. A write of a value outside 1
-       to 32 ends with ``reg_err`` high and changes nothing.
+     - [5:0] in-flight group limit, reset 32. A write whose data word is
+       outside 1 to 32 ends with ``reg_err`` high and changes nothing.
    * - 0x002
      - STATUS
      - read
@@ -468,7 +474,9 @@ acknowledges while the core domain is in reset.
    * - 0x009
      - STALLS
      - read
-     - Cycles with ``dec_valid`` high and ``dec_ready`` low.
+     - Cycles with ``dec_valid`` high and ``dec_ready`` low. Whether it
+       counts the cycles before ``dec_ready`` first rises after a core reset
+       is free.
    * - 0x00A
      - ID
      - read
@@ -489,7 +497,10 @@ acknowledges while the core domain is in reset.
      - read
      - [27:0] history row ``row`` of lane ``l``: [27] write, [26]
        allocate, [25:21] architectural register, [20:12] physical
-       register, [11:0] offset. Only while idle and ``l < LANES``.
+       register, [11:0] offset. Row ``t`` holds the last group renamed with
+       tag ``t``, also one that a redirect or flush cancelled. A lane without
+       an op or without a destination reads write and allocate 0, its other
+       bits undefined. Only while idle and ``l < LANES``.
 
 A write to a read-only or unlisted address, a read of an unlisted address,
 and a read of HISTORY while the unit is not idle end with ``reg_err`` high,
@@ -502,14 +513,16 @@ compared with its reset value, because folds leave registers shared.
 Memory BIST
 -----------
 
-Writing 1 to CONTROL[1] requests BIST. ``dec_ready`` falls within two cycles
-of the write reaching the core, the unit lets the groups already accepted go
-through and waits until none is in flight, and then runs March C- on all
-16 + ``LANES`` macros in parallel at the core clock. This takes about 700
-cycles. STATUS then shows done, BIST_FAIL the failing macros, and renaming
-resumes. The macros' contents are undefined afterwards, which is harmless
-because no group is in flight. A request while BIST runs is ignored. A new run
-clears done and the fail flags.
+Writing 1 to CONTROL[1] requests BIST. ``dec_ready`` is low by the time
+``reg_ack`` rises for the write. The unit lets the groups already accepted go
+through, waits until none is in flight, and then runs March C- on all
+16 + ``LANES`` macros in parallel at the core clock. March C- takes 640
+cycles, and ``dec_ready`` rises at most 650 cycles after the later of the
+write's ``reg_ack`` and the unit becoming idle. STATUS then shows done,
+BIST_FAIL the failing macros, and renaming resumes. The macros' contents are
+undefined afterwards, which is harmless because no group is in flight. A
+request while BIST is requested or runs is ignored. A new request clears done
+and the fail flags.
 
 Resets
 ------
@@ -523,16 +536,17 @@ Resets
    * - ``rst_n`` alone
      - 16 ``clk`` cycles
      - Returns the core domain to its reset state: mappings, free
-       registers, tags, credits, policy registers and counters. Every
-       group in the unit is lost. ``dec_ready`` is low, ``dsp_valid`` low,
-       and commits, redirects and credits are ignored. A register access
-       waits without acknowledge and is performed after the core leaves
-       reset.
+       registers, tags, credits, policy registers, counters and the BIST
+       result. Every group in the unit is lost. ``dec_ready`` and
+       ``dsp_valid`` fall as ``rst_n`` falls, and commits, redirects and
+       credits are ignored. A register access waits without acknowledge
+       and is performed after the core leaves reset.
    * - ``reg_rst_n`` alone
      - 4 ``reg_clk`` cycles
-     - Returns the register-port domain to idle with ``reg_ack`` low. An
-       access in progress is either performed whole by the core or not at
-       all. The core domain keeps running.
+     - Returns the register-port domain to idle. ``reg_ack`` falls at the
+       first ``reg_clk`` edge of the reset. An access in progress is either
+       performed whole by the core or not at all. The core domain keeps
+       running.
    * - both
      - each its own length
      - Both of the above. They may start and end in any order.
@@ -595,7 +609,7 @@ Where requests meet
      - Both count.
    * - BIST start while groups are in the unit or in flight
      - BIST waits until none is in flight. Decode is held from the start.
-   * - BIST start while BIST runs
+   * - BIST start while BIST is requested or runs
      - Ignored.
    * - Write of GROUP_LIMIT or fold_enable while groups are renamed
      - The new value applies from some cycle between the write reaching
@@ -605,5 +619,8 @@ Where requests meet
        is free.
    * - HISTORY read while not idle
      - ``reg_err`` high.
+   * - HISTORY read while the unit becomes idle or busy
+     - The row or ``reg_err``, as the unit stood in one cycle of the
+       access.
    * - ``rst_n`` or ``reg_rst_n`` during a register access
      - As in the section on resets.

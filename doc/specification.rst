@@ -84,8 +84,8 @@ ports if physical design needs one.
        flops. The group's history row is written in this cycle.
 
 Whether REN advances is decided from registered state only: space in OUT, a
-credit, a register picked ahead for every lane, the in-flight count below
-its limit, and no recovery or BIST. No combinational ready chain runs through
+register picked ahead for every lane, the in-flight count below its limit,
+and no recovery or BIST. No combinational ready chain runs through
 the pipeline. A sync never stalls it, because a sync slot takes the lane's
 own picked register and the whole group leaves in one beat.
 
@@ -182,8 +182,9 @@ slot ``tag mod 32``. Macro ``m`` holds entries ``2m`` and ``2m + 1`` at the
 slot's address, so one cycle writes a whole snapshot. The group also writes
 its lanes' new mappings (write flag, allocate flag, architectural register,
 physical register, offset: 28 bits) into history row ``tag`` of each lane's
-macro. The 32 rows not in flight hold the most recently committed groups,
-which the debug read returns while the unit is idle.
+macro. Row ``t`` holds the last group renamed with tag ``t``, also one that
+a redirect or flush cancelled, and the debug read returns it while the unit
+is idle.
 
 A redirect reads the branch group's snapshot and history row, restores the
 snapshot and applies the row's lanes up to and including the branch lane
@@ -215,9 +216,10 @@ gate) and the 24 macro clock pins. The macros hang on the register tree, not
 on a tree of their own, each behind a buffer of its own beside the nearest
 leaf buffer, because one macro's clock pin loads as much as a whole leaf of
 flops. ``reg_clk`` has a small tree of its own. There are no generated or
-divided clocks. The tree has about 340 ps of mean insertion at SS, and the
-port registers lie within 45 ps (5% of the period) of the mean arrival, from
-which the port budgets count. The clock-pin slew limit of the SDC holds at
+divided clocks. The port registers lie within 45 ps (5% of the period) of
+the mean arrival at SS, from which the port budgets count. The integration
+notes give the insertion of the released tree (Sheave-REN integration notes,
+Clocks and resets). The clock-pin slew limit of the SDC holds at
 every corner, so the tree is built to meet it at the slow corner.
 
 Clock gating
