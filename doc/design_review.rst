@@ -15,6 +15,7 @@ rows as the design went on.
 - The release review of 1.2 added F9 and F10.
 - A review of the plan for release 1.3, which adds spare cells and a metal
   revision field, added H1 to H7.
+- A reading of the resets at the register port after release 1.3 added K1.
 
 Each row gives the failing case, its severity, the fix that the
 specification now carries, and the bench run (``test=NAME``) or layout run
@@ -497,3 +498,18 @@ that a functional fix after tape-out can change metal only.
      - minor
      - The bound counts them, and ``make cell-classes`` counts them apart.
      - ``make cell-classes`` in the release run release-1.3.
+   * - K1
+     - A reset that falls just before a ``reg_clk`` edge reaches some bridge
+       flops inside their setup time and others outside it. With ``rst_n``,
+       ``reg_ack`` can rise while the request stays up, so the next access is
+       never captured and is acknowledged with the previous one's response.
+       With ``reg_rst_n``, the request can rise while the held command keeps
+       the previous access, which the core then performs again. No
+       zero-delay simulation shows either.
+     - serious
+     - ``u_core_reset`` samples ``rst_n`` on ``clk``. Only ``reg_ack`` takes
+       the bridge's asynchronously cleared core-reset synchroniser, and the
+       command, request and response follow ``reg_clk`` flops alone. Every
+       other flop that a reset reaches between edges is one that it clears.
+     - ``make reset-reach`` on the synthesized and final netlists. It fails
+       the netlist of release 1.3.

@@ -27,8 +27,8 @@ Clocks and resets
        port and scan is sampled and driven on its rising edge.
    * - ``rst_n``
      - core
-     - Core reset, active low. Asserted asynchronously, released through a
-       reset synchroniser.
+     - Core reset, active low, asynchronous to ``clk``. The unit synchronises
+       its assertion and its release.
    * - ``reg_clk``
      - register port
      - Register-port clock, 200 MHz, asynchronous to ``clk``.
@@ -556,7 +556,9 @@ domain and stay idle in reset. The reorder buffer and dispatch are reset with
 the core, so they hold no group and no credit across ``rst_n``.
 
 An access that is already performed when ``rst_n`` falls, but not yet
-acknowledged, is performed again after reset. Every register write is
+acknowledged, is performed again after reset. When ``rst_n`` falls within
+the setup time of a ``reg_clk`` edge, ``reg_ack`` may still rise at that edge
+with the access's own response. Every register write is
 idempotent, so the outcome is that of one write. A BIST start repeated this
 way runs BIST again.
 

@@ -270,10 +270,25 @@ request and acknowledge synchronisers and the reset synchronisers.
 Resets
 ~~~~~~
 
-Each reset is asserted asynchronously and released through a two-flop reset
-synchroniser in its own domain. Functional flops reset synchronously from the
-synchroniser's output, because the kit's scan flops have no asynchronous
-reset. With ``scan_mode`` high the synchronisers pass the reset ports through.
+Each reset port enters two-flop reset synchronisers in its own domain.
+Functional flops reset synchronously from a synchroniser's output, because
+the kit's scan flops have no asynchronous reset. ``u_core_reset`` samples
+``rst_n`` on ``clk`` for assertion and release alike, so every core flop
+enters and leaves reset at the same edge. Three synchronisers clear at once
+and release after two edges, for what must follow a reset before the next
+edge: ``u_port_reset`` drops ``dec_ready`` and ``dsp_valid`` as ``rst_n``
+falls, ``u_register_reset`` clears the register-port flops at the first
+``reg_clk`` edge, and the bridge's ``u_core_reset_sync`` keeps ``reg_ack``
+from rising once ``rst_n`` is low.
+
+A reset that falls between edges reaches some flops inside their setup time
+and others outside it, and two flops that take it can then decide
+differently at one edge. Every flop that such a signal reaches is therefore
+one that the reset clears, except ``reg_ack``, which alone takes
+``u_core_reset_sync``. The bridge loads its held command, drops its request
+and loads its response on ``reg_clk`` flops alone, so an access is performed
+whole or not at all. ``make reset-reach`` checks this rule on the netlist.
+With ``scan_mode`` high the synchronisers pass the reset ports through.
 
 Timing budget
 -------------
