@@ -12,10 +12,21 @@ foreach port {scan_en scan_mode} {
         -buffer_name ${port}_buffer -net_name ${port}_buffered
 }
 
+# Buffer the reset ports by hand too
+# Their loads include the dont_touch bypass cells, which port buffering and insert_buffer leave
+# alone, so the bypass cells lose their dont_touch while the buffers go in.
+set bypass_cells [concat [get_cells *.u_bypass] [get_cells *.u_mode_inverter]]
+unset_dont_touch $bypass_cells
+foreach port {rst_n reg_rst_n} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets -of_objects [get_ports $port]] \
+        -buffer_name ${port}_buffer -net_name ${port}_buffered
+}
+set_dont_touch $bypass_cells
+
 # Timing-driven global placement
 # Sizing keeps each cell's threshold until setup repair, so that the fold loop stays SLVT.
 set_opt_config -keep_sizing_vt 1
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -density $place_density -random_seed $place_seed
 
 # Repair slew, load and fan-out, the scan enable's tree included
 estimate_parasitics -placement
@@ -41,7 +52,6 @@ foreach bypass [get_cells *.u_bypass] {
 }
 [$block findInst [get_full_name $mode_buffer]] swapMaster [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 set mode_buffers [list $mode_buffer]
-set bypass_cells [concat [get_cells *.u_bypass] [get_cells *.u_mode_inverter]]
 unset_dont_touch $bypass_cells
 set remaining [lsort -real -index 3 $synchronisers]
 while {[llength $remaining]} {

@@ -40,6 +40,10 @@ set top_strap_pitch [expr {2 * $bump_offset / 7}]
 
 # Placement
 set place_density 0.68
+# At this outline the placer's draw moves the global route's overflow by hundreds of tracks and its
+# setup slack by tens of picoseconds. Draw 3 meets the flow checks' bar with setup slack to spare
+# (run record Resets between edges).
+set place_seed 3
 set setup_margin 0.0
 
 # Spare groups
