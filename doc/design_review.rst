@@ -511,5 +511,6 @@ that a functional fix after tape-out can change metal only.
        the bridge's asynchronously cleared core-reset synchroniser, and the
        command, request and response follow ``reg_clk`` flops alone. Every
        other flop that a reset reaches between edges is one that it clears.
-     - ``make reset-reach`` on the synthesized and final netlists. It fails
-       the netlist of release 1.3.
+     - ``make reset-reach`` on the synthesized and final netlists, which
+       fails the netlist of release 1.3, ``make register-access``, and the
+       whole run signoff-16 on the new layout.

@@ -13,6 +13,46 @@ Releases, Release 1.3), unless its section names another run. Sign-off's
 figures come from run signoff-14, the same layout. Each section names the
 make target of its figures.
 
+What changed after release 1.3
+-------------------------------
+
+The block now takes each reset whole at one clock edge (Sheave-REN design
+review, K1). The ports behave as before in normal operation, and the
+register port takes each step of an access at the edge it took before.
+
+- The core reset is sampled on ``clk``, so the core's flops enter reset at
+  the third or fourth ``clk`` edge after ``rst_n`` falls. ``dec_ready`` and
+  ``dsp_valid`` still fall as ``rst_n`` falls, and ``rst_n`` must still be
+  held for 16 ``clk`` cycles with the clock running.
+- When ``rst_n`` falls within the setup time of a ``reg_clk`` edge,
+  ``reg_ack`` may still rise at that edge with the access's own response
+  (Sheave-REN interface, Resets).
+- Both reset ports now drive a buffer of their own.
+- The layout is new, at the same outline, pins, bumps and constraints. The
+  hand-off targets on it (``make handoff-power`` and ``make power-classes``
+  in the build that run signoff-16 signs off) give the figures below. Every
+  other figure on this page is still release 1.3's until the next release
+  refreshes it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Now
+   * - Standard-cell power at TT, idle, four ops and full load
+     - 2.97, 25.73 and 44.15 mW
+     - 3.16, 26.03 and 44.44 mW
+   * - Static drop at 1.25 times full load, VDD and VSS (estimate)
+     - 1.71%, 1.72%
+     - 1.70%, 1.67%
+   * - Clock-tree class at full load, TT
+     - 9.229 mW
+     - 9.726 mW, over the bar of 9.455 mW (Known weaknesses)
+   * - Cells in the final layout, spares included
+     - 110,894
+     - 109,084
+
 What changed in release 1.3
 ---------------------------
 
@@ -943,6 +983,14 @@ A metal-only change must pass these checks on its own layout.
 Known weaknesses
 ----------------
 
+- The clock tree of the layout after release 1.3 draws 9.726 mW at full
+  load, over the bar of 9.455 mW that release 1.2 set. On the new placement
+  the tree builder used 427 BUFx8 and 214 BUFx12f, against 321 and 141 in
+  release 1.3. Standard-cell power as a whole stays under its bar.
+- ``reg_ack`` takes the fall of ``rst_n`` between edges, so that no
+  acknowledge rises once the core is in reset. It is a single flop with a
+  full ``reg_clk`` period to settle before anything samples it, and no
+  failure rate for it has been computed.
 - The free list picks the lowest free registers and at most 288 are live,
   so no bench run hands out a register above p352, and no legal traffic that
   was tried does. The allocation of p353 to p383 is therefore never

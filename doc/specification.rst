@@ -432,8 +432,9 @@ comes with its reason.
   most units and free-running for the commit lanes, redirect capture,
   credits and synchronisers. Each group therefore has its clock gate, and the
   clock-tree stage hangs two BUFx4 spare clock buffers on nets of the
-  free-running ``clk`` tree in each logic region and two on the free-running
-  ``reg_clk`` tree beside the register port, with open outputs.
+  free-running ``clk`` tree in each logic region that holds such a net and
+  two on the free-running ``reg_clk`` tree beside the register port, with
+  open outputs.
 - **Clock tree.** The tree builder keeps its cells clear of fixed cells, and
   with the groups fixed the ``clk`` tree got a twelfth level on the same
   placement, which clocked the port registers later and cost hold buffers.
