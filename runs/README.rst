@@ -653,6 +653,83 @@ decided something follows the table.
      - 0
      - 110,894
      - 139.9 x 209.8
+   * - signoff-15
+     - 6b2b7fb
+     - 8
+     - whole sign-off, stopped after ``electrical`` failed on ``rst_n``'s port buffer; first layout of the reset mend
+     - +6.0 (flow)
+     - 0
+     - +10.4 (flow)
+     - 472
+     - 0
+     - not counted
+     - 139.9 x 209.8
+   * - trial-reset-target-0.75
+     - 6b2b7fb
+     - 8
+     - global route, placer routability target 0.75
+     - -1.5
+     - not read
+     - +10.2
+     - 279
+     - not routed
+     - not counted
+     - 139.9 x 209.8
+   * - trial-reset-adjust
+     - 6b2b7fb
+     - 8
+     - global route, layer adjustment given to the placer
+     - +4.1
+     - not read
+     - +7.4
+     - 1,133
+     - not routed
+     - not counted
+     - 139.9 x 209.8
+   * - trial-reset-draw-1
+     - 6b2b7fb, flow of 3e712f8
+     - 8
+     - global route, reset port buffers, placer draw 1
+     - +2.4
+     - not read
+     - +10.4
+     - 627
+     - not routed
+     - not counted
+     - 139.9 x 209.8
+   * - trial-reset-draw-2
+     - 6b2b7fb, flow of 3e712f8
+     - 8
+     - final, reset port buffers, placer draw 2
+     - -23.2 (flow)
+     - not read
+     - +12.1 (flow)
+     - 310
+     - 0
+     - not counted
+     - 139.9 x 209.8
+   * - trial-reset-draw-3
+     - 6b2b7fb, flow of 3e712f8
+     - 8
+     - global route, reset port buffers, placer draw 3
+     - +7.2
+     - not read
+     - +6.6
+     - 435
+     - not routed
+     - not counted
+     - 139.9 x 209.8
+   * - signoff-16
+     - 3e712f8
+     - 8
+     - whole sign-off with --record, PASS
+     - +22.8 ps
+     - 0
+     - +11.5 ps
+     - 435
+     - 0
+     - 109,084
+     - 139.9 x 209.8
 
 Records
 -------
@@ -685,3 +762,6 @@ Records
 - Spare field: the revision field in synthesis, the spare arrangements judged
   at global route, the clock tree's extra level behind the fixed groups, the
   cost of the reach and the layout of release 1.3.
+- Resets between edges: the reset race at the register bridge and in the
+  core, the reset-reach check, the placer's draws and the layout of the
+  reset mend.
