@@ -315,7 +315,8 @@ port-skew-case:
 
 # The project's own checks, each ending in a CHECK line
 OWN := build/own
-OWN_CHECKS := power_ratio utilization slvt_share clock_slew scan_shift reset_x gate_idle spare_report register_access reset_reach
+OWN_CHECKS := power_ratio clock_tree_power utilization slvt_share clock_slew scan_shift reset_x gate_idle spare_report register_access \
+  reset_reach
 OWN_OPENROAD := openroad -no_init -no_splash -threads 1 -exit
 OWN_SIMULATOR := tools/own_sim.sh
 OWN_CELLS := $(OWN)/cells/kit_cells.v
@@ -348,7 +349,23 @@ $(OWN)/final.spef: $(RUN)/final.def scripts/extract.tcl
 own-power_ratio: $(OWN_CELLS) $(OWN_SPEF)
 	@scripts/run_check.sh power_ratio $(OWN)/logs/power_ratio.log python3 scripts/power_ratio.py --def $(OWN_DEF) $(OWN_NETLIST) \
 	  $(if $(OWN_SPEF),--spef $(OWN_SPEF)) --sdc constraints/sheave_ren_func.sdc --cells $(OWN_CELLS) $(OWN_MACROS) \
-	  --bench tb/bench.f --lanes $(LANES) --simulator $(OWN_SIMULATOR) --openroad "$(OWN_OPENROAD)" --work $(OWN)/power
+	  --bench tb/bench.f --lanes $(LANES) --simulator $(OWN_SIMULATOR) --openroad "$(OWN_OPENROAD)" --work $(OWN)/power \
+	  --keep-activity
+
+# Clock-tree class of the standard-cell power at full load, as make power-classes gives it
+# It reads the hand-off parasitics at TT, which make handoff writes again first, and the full-load activity that
+# own-power_ratio keeps. The bar is release 1.0's figure, which release 1.2 took as its target.
+CLOCK_TREE_LIMIT := 9.455
+CLOCK_TREE_POWER = python3 scripts/clock_tree_power.py --limit $(CLOCK_TREE_LIMIT)
+own-clock_tree_power: $(MACRO_LIBS)
+	@mkdir -p $(OWN)/logs
+	@echo "clock_tree_power: hand-off parasitics, log $(OWN)/logs/handoff.log"
+	@$(MAKE) --no-print-directory handoff > $(OWN)/logs/handoff.log 2>&1 || \
+	  { echo "CHECK clock_tree_power FAIL - make handoff failed, see $(OWN)/logs/handoff.log"; exit 1; }
+	@scripts/run_check.sh clock_tree_power $(OWN)/logs/clock_tree_power.log $(CLOCK_TREE_POWER) --def $(RUN)/final.def \
+	  --netlist $(RUN)/final.v --spef $(HANDOFF_SPEF) --vcd $(OWN)/power/workload.vcd --sdc constraints/sheave_ren_func.sdc \
+	  $(addprefix --lef ,$(CLASS_LEFS)) $(addprefix --macro-liberty ,$(MACRO_LIBS)) --openroad "$(OWN_OPENROAD)" \
+	  --work $(OWN)/clock_tree_power
 
 own-utilization:
 	@scripts/run_check.sh utilization $(OWN)/logs/utilization.log env CHECK_DEF=$(OWN_DEF) $(OWN_OPENROAD) scripts/utilization.tcl
@@ -431,6 +448,11 @@ case-reset_x: $(OWN_CELLS)
 	@scripts/run_case.sh reset_x $(OWN)/cases/reset_x.log "unknown after both resets acted" \
 	  python3 scripts/reset_x.py --netlist tests/cases/reset_x_unreset_error.sv --cells $(OWN_CELLS) \
 	  --simulator $(OWN_SIMULATOR) --work $(OWN)/cases/reset_x
+
+# The check must fail the class table of the layout of commit 3e712f8
+case-clock_tree_power:
+	@scripts/run_case.sh clock_tree_power $(OWN)/cases/clock_tree_power.log "clock_tree 9\.726 mW over 9\.455 mW" \
+	  $(CLOCK_TREE_POWER) --classes tests/cases/clock_tree_power_over.csv
 
 # The check must fail a synchroniser whose output enables two unreset flops, and a sampler entry that no reset reaches
 case-reset_reach:
