@@ -29,8 +29,11 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus PLACED
     }
 }
+# Both the builder and its repair leave the data paths out of their choices. At this stage setup
+# misses by about 300 ps before repair, and a tree that chases those paths spent hundreds of larger
+# buffers in sub-trees that the placer's draw picked (run record Clock-tree power after the reset mend).
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-    -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr $clock_ndr
+    -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr $clock_ndr -no_timing
 set returned 0
 foreach spare $spares {
     lassign $spare inst x y orient
@@ -138,7 +141,7 @@ dict for {inst net_name} $macro_clocks {
 # Legalize the SRAMs' buffers and even out the trees with them
 detailed_placement
 estimate_parasitics -placement
-repair_clock_tree -max_skew $clock_max_skew -max_slew $clock_max_slew
+repair_clock_tree -max_skew $clock_max_skew -max_slew $clock_max_slew -no_timing
 
 # Time port budgets from the built tree
 set ::clock_tree_built 1

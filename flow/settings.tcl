@@ -62,7 +62,10 @@ set scan_register_chain 15
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 25
-set clock_max_slew 50
+# The leaves aim at 55 ps at the registers, well inside the clock-path limit. On a tree built without
+# timing, fuller leaves cost less power than at 50 ps, and the registers' own power does not rise
+# (run record Clock-tree power after the reset mend).
+set clock_max_slew 55
 set macro_clock_buffer BUFx8_ASAP7_75t_L
 set hold_margin 10
 set clock_ndr half
