@@ -730,6 +730,28 @@ decided something follows the table.
      - 0
      - 109,084
      - 139.9 x 209.8
+   * - trial-clock-aim-50
+     - 794e9f4, trees without timing
+     - 8
+     - final, sign-off's slack and electrical
+     - +11.4 ps
+     - 0
+     - +11.6 ps
+     - 393
+     - not run
+     - 110,514
+     - 139.9 x 209.8
+   * - signoff-17
+     - 46777fb
+     - 8
+     - whole sign-off with --record, PASS
+     - +6.0 ps
+     - 0
+     - +12.1 ps
+     - 296
+     - 0
+     - 109,460
+     - 139.9 x 209.8
 
 Records
 -------
@@ -765,3 +787,6 @@ Records
 - Resets between edges: the reset race at the register bridge and in the
   core, the reset-reach check, the placer's draws and the layout of the
   reset mend.
+- Clock-tree power after the reset mend: where the mend's first layout
+  spent its extra clock-tree power, the tree trials on three placer draws,
+  and the trees built without timing.
