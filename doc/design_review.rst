@@ -514,3 +514,16 @@ that a functional fix after tape-out can change metal only.
      - ``make reset-reach`` on the synthesized and final netlists, which
        fails the netlist of release 1.3, ``make register-access``, and the
        whole run signoff-16 on the new layout.
+   * - K2
+     - The layout of the reset mend drew 9.726 mW in the clock-tree class at
+       full load, over the bar of 9.455 mW that releases 1.2 and 1.3 met. The
+       tree builder and its repair weighed data paths that miss setup by
+       about 300 ps before repair, so the placer's draw decided which
+       sub-trees got larger buffers and which repair round was kept, as in
+       F7.
+     - serious
+     - Both trees are built and repaired without timing, and their leaves
+       aim at 55 ps. The own check ``clock_tree_power`` holds every layout
+       to the bar (run record Clock-tree power after the reset mend).
+     - The own check ``clock_tree_power``, which fails the layout of 3e712f8,
+       on the new layout in run signoff-17.

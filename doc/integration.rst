@@ -28,11 +28,13 @@ register port takes each step of an access at the edge it took before.
   ``reg_ack`` may still rise at that edge with the access's own response
   (Sheave-REN interface, Resets).
 - Both reset ports now drive a buffer of their own.
-- The layout is new, at the same outline, pins, bumps and constraints. The
-  hand-off targets on it (``make handoff-power`` and ``make power-classes``
-  in the build that run signoff-16 signs off) give the figures below. Every
-  other figure on this page is still release 1.3's until the next release
-  refreshes it.
+- The layout is new, at the same outline, pins, bumps and constraints. Its
+  clock trees are built without regard to the data paths, which takes less
+  power and less insertion delay (Sheave-REN design review, K2). The
+  hand-off targets on it (``make handoff-power``, ``make power-classes`` and
+  ``make handoff-compare`` in the build that run signoff-17 signs off) give
+  the figures below. Every other figure on this page is still release 1.3's
+  until the next release refreshes it.
 
 .. list-table::
    :header-rows: 1
@@ -42,16 +44,19 @@ register port takes each step of an access at the edge it took before.
      - Now
    * - Standard-cell power at TT, idle, four ops and full load
      - 2.97, 25.73 and 44.15 mW
-     - 3.16, 26.03 and 44.44 mW
+     - 2.83, 25.07 and 43.14 mW
    * - Static drop at 1.25 times full load, VDD and VSS (estimate)
      - 1.71%, 1.72%
-     - 1.70%, 1.67%
+     - 1.71%, 1.75%
    * - Clock-tree class at full load, TT
      - 9.229 mW
-     - 9.726 mW, over the bar of 9.455 mW (Known weaknesses)
+     - 8.361 mW
+   * - Mean insertion delay of ``clk`` and ``reg_clk`` at SS
+     - 411.8 ps and 135.8 ps
+     - 332.5 ps and 120.7 ps
    * - Cells in the final layout, spares included
      - 110,894
-     - 109,084
+     - 109,460
 
 What changed in release 1.3
 ---------------------------
@@ -983,10 +988,6 @@ A metal-only change must pass these checks on its own layout.
 Known weaknesses
 ----------------
 
-- The clock tree of the layout after release 1.3 draws 9.726 mW at full
-  load, over the bar of 9.455 mW that release 1.2 set. On the new placement
-  the tree builder used 427 BUFx8 and 214 BUFx12f, against 321 and 141 in
-  release 1.3. Standard-cell power as a whole stays under its bar.
 - ``reg_ack`` takes the fall of ``rst_n`` between edges, so that no
   acknowledge rises once the core is in reset. It is a single flop with a
   full ``reg_clk`` period to settle before anything samples it, and no
